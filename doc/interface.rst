@@ -46,7 +46,7 @@ s_axis_tready                   clk          3.8 ns output
 m_axis_tdata, tlast, tvalid     trk_clk      6.0 ns output
 m_axis_tready                   trk_clk      6.0 ns input
 rst_n                           clk          4.8 ns input
-================================ ============ ==================
+=============================== ============ ==================
 
 A transfer takes place on a rising clock edge at which both tvalid and tready
 are 1. Both streams follow AXI4-Stream: tvalid never waits for tready, and
@@ -181,6 +181,8 @@ For each detection, the block forms the sample covariance of the twelve
 channels, partitions it into G (the first K columns) and H (the rest), solves
 for the propagator P, and builds an orthonormal basis W of the signal
 subspace. For every grid angle t it then computes
+
+::
 
     d(t) = |a(t)|^2 - sum over k of |W(:,k)^H a(t)|^2
 
