@@ -39,7 +39,7 @@ module kittery_sram_256x32 (
         wdata_q <= req_wdata;
     end
 
-    sky130_sram_1kbyte_1rw1r_256x32_8 u_macro (
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk),
         .csb0   (~cs_q),
         .web0   (~we_q),

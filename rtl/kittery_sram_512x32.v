@@ -39,7 +39,7 @@ module kittery_sram_512x32 (
         wdata_q <= req_wdata;
     end
 
-    sky130_sram_2kbyte_1rw1r_512x32_8 u_macro (
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
         .csb0   (~cs_q),
         .web0   (~we_q),
