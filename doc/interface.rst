@@ -112,10 +112,10 @@ dropped and leaves the settings unchanged.
 - A steering load that is truncated, short or long leaves the grid invalid.
   Writes stop after 3,072 payload beats.
 - The drop count (section 3) counts every beat that is dropped: beats outside
-  a packet, beats past a packet's length, every beat of an unknown packet and
-  every beat of a dropped settings packet. Beats of detections and steering
-  loads that end badly are not counted, because their status or the grid
-  shows them.
+  a packet, beats past the length of a packet of any type, every beat of an
+  unknown packet and every beat of a dropped settings packet. The beats that
+  a short or truncated detection or steering load did deliver are not
+  counted, because the report's status or the grid shows them.
 
 2.5 When settings and the grid take effect
 ------------------------------------------

@@ -127,7 +127,9 @@ parser know when a steering load may start.
 Before a detection enters the lanes, the scan unit needs report FIFO space
 for its whole report: 1 + K beats (1 for an error detection). ``rs_space``
 is the free space less what is reserved; ``rs_take`` with ``rs_count``
-reserves it.
+reserves it. A report with fewer than K peaks is shorter than its
+reservation, so the report unit keeps the size of each reservation in order
+and returns the unused part on the report's last beat.
 
 2.8 Scan to peak unit
 ---------------------
