@@ -1,0 +1,212 @@
+=====================================
+Kittery-DOA reference model
+=====================================
+
+The reference model predicts every report beat of the block from its input
+events, bit for bit. It is written in Python with NumPy and lives in
+``model/``. Each unit has its own bit-accurate model, which its owner checks
+against the unit's RTL. The packet-level model ``model/kittery.py`` chains
+them, applies the sequencing rules of the interface specification and
+writes the testbench's vectors. A floating-point reference of the same
+algorithm sets the error budget of the fixed-point formats.
+
+1. Packet-level model
+=====================
+
+1.1 Chain
+---------
+
+``kittery.run(events)`` takes the input events in order and returns the
+expected report beats, with a boundary marker for each reset. The events
+are the input beats (data, tuser, tlast and the idle cycles before the
+beat), resets, waits and idle periods (``model/packets.py``). Only beats
+and resets change the reports. Each closed detection passes through the
+unit models in the following order.
+
+================ ======================= =====================================
+Stage            Unit model              Result
+================ ======================= =====================================
+Framing          ``parser.Parser``       Descriptor fields, samples, grid
+Covariance       ``accum.covariance``    78 real and 78 imaginary words
+Basis            ``solver.solve``        W, 12 x 4 words of 16 bits, RANK
+Spectrum         ``lane.spectrum``       256 values of d, at least 1
+Peaks            ``peak.peaks``          Refined angles and spectrum values
+Report           ``peak.report``         Header and peak beats with tlast
+================ ======================= =====================================
+
+A detection with the FRAME, GRID or SETTINGS status skips the data path and
+is reported with its header alone. The RANK bit from the solver is added to
+the status of a computed detection.
+
+1.2 Sequencing
+--------------
+
+The model is timing-free. Each detection takes the settings and the grid
+that hold when its header is accepted, so a settings packet applies from
+the next detection header on. A steering load waits in the block until the
+detections ahead of it have left the lanes, so in the model it simply
+starts a new grid that only later detections see. A reset clears the
+settings, grid-valid, the drop count and any open packet. A detection that
+is still open when the reset comes gives no report. The steering words are
+kept, but they can only be used again after a complete load, which rewrites
+every word.
+
+The reports of detections accepted before a reset are listed ahead of its
+boundary marker. The testbench accepts any prefix of them, because the
+reset can fall while they are still in the block.
+
+2. Floating-point reference
+===========================
+
+``model/reference.py`` follows the same algorithm in float64 without
+quantization. It forms R from the samples, scales it by a power of two from
+its largest diagonal, loads G^H G with the solver's fraction of its trace
+(2^-10), raises any pivot below twice the loading to that value and flags
+it, solves for P, and whitens [I; P^H] by the Cholesky factor of I + P P^H.
+The spectrum, the peak rule and the parabolic refinement are those of the
+interface specification. d is kept in the lanes' unit of 2^-22, so a
+threshold means the same in both. The reference basis agrees with the
+solver's own float twin to 1e-13.
+
+3. Test scenes
+==============
+
+The test array is a virtual uniform linear array of 12 elements (three
+transmitters and four receivers) at half-wavelength spacing. The grid covers
+a field of view of plus and minus 60 degrees, uniform in u = sin(theta).
+Grid angle t lies at u = sin(60 deg) (t - 128) / 128, so one grid step is
+0.0068 in u, or 0.39 degrees at broadside. A grid over all of [-1, 1) would
+wrap, so that sources at its two ends would lie a few steps apart.
+
+Element m of a steering vector is exp(j (pi m u + phase_m)), scaled to 2047
+and rounded to 12-bit parts. The per-channel phase errors of the following
+table stand for the array's calibration. The sources see the same errors,
+so the loaded grid is calibrated to them.
+
+=========== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Channel     0    1    2    3    4    5    6    7    8    9    10   11
+=========== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Phase (deg) 0    4    -3   7    -6   2    5    -8   3    -2   6    -4
+=========== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+Each source has a constant modulus of 6,000 LSB and a random phase in each
+of the eight snapshots. The noise is complex Gaussian, and the SNR is the
+first source's power over the noise power in one channel. Samples are
+rounded and saturated to 16 bits. The special cases use all-zero input,
+every part at -32768, and a noiseless source of modulus 32,767.
+
+4. Accuracy
+===========
+
+4.1 Target
+----------
+
+The refined angle of every source peak must lie within 0.1 grid steps of
+the floating-point reference, and the chain must find it in the same place
+(within half a step), at an SNR of 10 dB or more, for K = 1 to 4, for one
+source and for two sources 8 or more steps apart. A source peak is a
+reference peak that lies within two steps of a true source and within a
+quarter of the spacing to the other source. The reference uses the ideal
+grid, so the error includes the 12-bit steering format.
+
+4.2 Results
+-----------
+
+``python3 -m model.accuracy --trials 20`` runs the study: 20 trials for
+each SNR from 0 to 40 dB, each K from 1 to 4 and each spacing, with random
+source positions. The following table gives the worst figures over SNR of
+10 dB and more and over K, in grid steps. Grid is the error of the rounded
+grid alone, basis that of the solver's words on that grid in float, and
+chain that of the whole chain.
+
+=========== ======== ======== ===== ====== ====== ====== ======
+Sources     Spacing  Resolved Same  Grid   Basis  Chain  Misses
+=========== ======== ======== ===== ====== ====== ====== ======
+One                  560      560   0.0027 0.0041 0.0296 0
+Two         4        0        0
+Two         6        12       11    0.0144 0.0228 0.3958 6
+Two         8        126      122   0.0270 0.1510 0.4878 65
+Two         12       439      439   0.0284 0.0295 0.2256 34
+Two         16       476      476   0.0094 0.0167 0.1004 1
+Two         24       480      480   0.0038 0.0089 0.0400 0
+=========== ======== ======== ===== ====== ====== ====== ======
+
+One source meets the target with a margin of three. Two sources 24 steps
+apart meet it, 16 steps apart nearly meet it, and 8 and 12 steps apart miss
+it (100 misses of 2,081 resolved source peaks in the target region). The
+largest element of W^H W - I over the study is 5.7e-4.
+
+At the same spacings the reference itself is off the true angles by 0.2 to
+1.1 steps rms (8 snapshots, loading of 2^-10), so the chain's excess is a
+fraction of the method's own error. It is still well above what the grid
+and the basis words cost.
+
+4.3 Cases that miss
+-------------------
+
+Every miss is a pair of sources 6 to 16 steps apart. There the two minima
+are shallow and their curvature is small, so a small error in d moves
+them. The columns above show where the error arises. The 12-bit grid costs
+at most 0.03 steps and the solver's words at most 0.03 (0.15 at 8 steps).
+The rest comes from the lanes, which round each projection s_k to 2^-11
+before squaring it. That rounding puts about 1,900 LSB rms (up to 11,000)
+of noise on d, independently from angle to angle, against a curvature of
+about 2.7e5 LSB a step squared at a single source and much less at a close
+pair.
+
+In a trial run of the study with three more fraction bits of s_k (rounding
+to 2^-14 in 18-bit parts, then dropping six bits of the square), and the
+same solver words, the worst errors were 0.017 steps at 16 steps apart,
+0.065 at 12 and 0.16 at 8. That meets the target from 12 steps on. Below
+that, the solver's arithmetic must also improve. The study's output lists
+every miss with its trial and its source, reference and chain angles.
+
+5. Testbench vectors
+====================
+
+``tests/gen_cases.py`` writes ``tests/cases/NAME.in`` and ``NAME.out`` for
+every run of the top-level testbench, from fixed seeds. The runs are as
+follows.
+
+============ ====== ======= =======================================================
+Run          Events Reports Content
+============ ====== ======= =======================================================
+workload     6,199  32      Grid, then 32 detections back to back, K changed every
+                            three, one to three random sources at 5 to 35 dB
+latency      3,773  7       One detection at a time, K = 4, 4, 3, 2, 1, 4, 4
+straddle     5,449  24      24 detections back to back, peaks near angles 1 to 3
+                            and 252 to 254, one source at angle 0.3 (an edge)
+stalls       6,179  32      32 detections back to back at K = 4 with open threshold
+steering     17,730 15      Detections before any load, short, long, truncated
+                            and reset-cut loads, a load of a grid shifted by ten
+                            angles behind five detections
+framing      8,769  27      Truncated, over-long, early-ended and headerless
+                            packets of each type, unknown types, settings with
+                            K = 0, 5, 7 and wrong lengths, a detection before
+                            any settings
+numeric      4,548  15      Zero and full-scale input, noiseless sources at K = 1
+                            and 4, K above the number of sources, edges, a
+                            plateau and two equal pairs on a slope
+settings     4,459  14      Threshold one below, at and one above a peak's d, K
+                            and threshold changes between detections
+reset        11,728 15      Resets during a detection, a steering load and
+                            leaving reports, each followed at once by a beat
+backpressure 5,023  20      Idle gaps of 0 to 17 cycles between beats, settings
+                            changes
+============ ====== ======= =======================================================
+
+The numeric run loads a grid in which angles 57, 64 and 181 repeat angles
+56, 63 and 180. The copies give exactly equal values of d in the block, as
+in the model, whatever the arithmetic. A noiseless source at angle 60 then
+puts equal pairs on both slopes of its peak, which are not peaks, and a
+source at 180 makes a two-angle plateau, which is one peak refined to
+180.5.
+
+6. Model tests
+==============
+
+``python3 -m pytest tests/model`` runs the model's tests in about one
+second. They check the numeric cases of section 5 on the chain, the
+framing, settings, steering and reset rules on the packet-level model, the
+chain against the reference within the target for one and two well-spaced
+sources, and that the committed vectors equal what the generator writes.
