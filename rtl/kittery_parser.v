@@ -27,7 +27,7 @@ module kittery_parser (
     output reg                 st_wr_en,
     output reg  [2:0]          st_wr_bank,
     output reg  [8:0]          st_wr_addr,
-    output wire [23:0]         st_wr_data,
+    output reg  [23:0]         st_wr_data,
     input  wire                scan_retire
 );
 
@@ -293,6 +293,11 @@ module kittery_parser (
     assign q_push_desc[`DESC_ORDER]     = desc_order;
     assign q_push_desc[`DESC_STATUS]    = {1'b0, desc_settings, desc_grid, desc_frame};
     assign q_push_desc[`DESC_DROPS]     = desc_drops;
-    assign st_wr_data  = {out_data[27:16], out_data[11:0]};
+
+    // Steering data follows its request by one cycle, because the scan unit
+    // registers the request once more before it reaches the banks.
+    always @(posedge clk) begin
+        st_wr_data <= {out_data[27:16], out_data[11:0]};
+    end
 
 endmodule

@@ -190,6 +190,9 @@ module front_parser_tb;
         end
     end
 
+    logic        data_due;
+    logic [23:0] data_word;
+
     // ------------------------------------------------------------------------
     // Steering writes: in order, and only with the lanes drained
     // ------------------------------------------------------------------------
@@ -206,11 +209,19 @@ module front_parser_tb;
                 fail("steering write beyond the expected list");
             else begin
                 void'($sscanf(line, "G %d %h %h", bank, address, word));
-                if (st_wr_bank != bank[2:0] || st_wr_addr != address[8:0] || st_wr_data != word[23:0])
-                    fail($sformatf("steering write %0d %03x %06x, expected %0d %03x %06x",
-                                   st_wr_bank, st_wr_addr, st_wr_data, bank, address, word));
+                if (st_wr_bank != bank[2:0] || st_wr_addr != address[8:0])
+                    fail($sformatf("steering write %0d %03x, expected %0d %03x",
+                                   st_wr_bank, st_wr_addr, bank, address));
+                data_word <= word[23:0];
             end
         end
+    end
+
+    // Steering data, one cycle after its request
+    always @(posedge clk) begin
+        data_due <= rst_n && st_wr_en;
+        if (rst_n && data_due && st_wr_data != data_word)
+            fail($sformatf("steering data %06x, expected %06x", st_wr_data, data_word));
     end
 
     // ------------------------------------------------------------------------
