@@ -6,7 +6,7 @@
 `define KITTERY_DEFS_VH
 
 // Scan lanes (1 to 4)
-`define KITTERY_LANES 3
+`define KITTERY_LANES 1
 
 // Detection descriptor fields
 `define DESC_TAG        15:0
