@@ -12,12 +12,14 @@ is a list of 256 ints, each at least 1, in units of 2^-22.
 For every angle the lane forms, in exact integer arithmetic,
 
     s_k    = sum over m of conj(W(m, k)) a_m          (units of 2^-25)
-    v_k    = sat16((s_k + 2^13) >> 14)                 (units of 2^-11)
-    d      = sum over m of |a_m|^2 - sum over k of |v_k|^2
+    v_k    = sat20((s_k + 2^8) >> 9)                   (units of 2^-16)
+    q_k    = (v_k^2 + 2^9) >> 10, for each part        (units of 2^-22)
+    d      = sum over m of |a_m|^2 - sum over k of q_k
     output = max(d, 1)
 
-where sat16 saturates each part to [-32768, 32767] and >> is an arithmetic
-shift. The saturation never acts with a basis of unit-norm columns.
+where sat20 saturates each part to [-2^19, 2^19 - 1] and >> is an
+arithmetic shift. The saturation never acts with a basis of unit-norm
+columns.
 """
 
 import numpy as np
@@ -25,15 +27,20 @@ import numpy as np
 ANGLES = 256
 CHANNELS = 12
 COLUMNS = 4
-BASIS_SHIFT = 14
-ROUNDING = 1 << (BASIS_SHIFT - 1)
-PART_MIN = -(1 << 15)
-PART_MAX = (1 << 15) - 1
+PART_SHIFT = 9
+PART_BITS = 20
+SQUARE_SHIFT = 10
+PART_MIN = -(1 << (PART_BITS - 1))
+PART_MAX = (1 << (PART_BITS - 1)) - 1
 D_UNIT = 2.0 ** 22
 
 
 def rescale(s):
-    return np.clip((s + ROUNDING) >> BASIS_SHIFT, PART_MIN, PART_MAX)
+    return np.clip((s + (1 << (PART_SHIFT - 1))) >> PART_SHIFT, PART_MIN, PART_MAX)
+
+
+def square(v):
+    return (v * v + (1 << (SQUARE_SHIFT - 1))) >> SQUARE_SHIFT
 
 
 def spectrum(w_re, w_im, grid_i, grid_q):
@@ -51,7 +58,7 @@ def spectrum(w_re, w_im, grid_i, grid_q):
 
     # Residual power
     power = np.sum(a_i * a_i + a_q * a_q, axis=1)
-    d = power - np.sum(v_re * v_re + v_im * v_im, axis=1)
+    d = power - np.sum(square(v_re) + square(v_im), axis=1)
     return [int(value) for value in np.maximum(d, 1)]
 
 

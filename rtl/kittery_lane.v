@@ -23,15 +23,17 @@ module kittery_lane (
     output reg          pk_par
 );
 
-    // Each product row carries 2^16 per digit (see kittery_scan_product), so
-    // the accumulators start at minus the 24 offsets of an angle. The 2^13 in
-    // MAC_INIT rounds s_k before the shift by 14.
-    localparam [31:0] MAC_OFFSET    = 32'd65536 * 32'd1365;
-    localparam [31:0] MAC_INIT      = 32'd8192 - 32'd24 * MAC_OFFSET;
-    localparam [27:0] POWER_OFFSET  = 28'd4096 * 28'd1365;
-    localparam [27:0] POWER_INIT    = 28'd0 - 28'd24 * POWER_OFFSET;
-    localparam [31:0] SQUARE_OFFSET = 32'd65536 * 32'd21845;
-    localparam [31:0] SQUARE_MINUS  = 32'd0 - SQUARE_OFFSET;
+    // Each product row carries an offset (see kittery_scan_product), so the
+    // accumulators start at minus the 24 offsets of an angle, and the squarer
+    // takes minus its own offset as its bias. The 2^8 in MAC_INIT rounds s_k
+    // before the shift by 9, and the 2^9 in SQUARE_BIAS rounds each square
+    // before the shift by 10.
+    localparam [31:0] MAC_OFFSET        = 32'd65536 * 32'd1365;
+    localparam [31:0] MAC_INIT          = 32'd256 - 32'd24 * MAC_OFFSET;
+    localparam [27:0] POWER_OFFSET      = 28'd4096 * 28'd1365;
+    localparam [27:0] POWER_INIT        = 28'd0 - 28'd24 * POWER_OFFSET;
+    localparam [39:0] SQUARE_OFFSET     = 40'd1048576 * 40'd349525;
+    localparam [39:0] SQUARE_BIAS       = 40'd512 - SQUARE_OFFSET;
 
     // ------------------------------------------------------------------------
     // Control pipeline
@@ -53,7 +55,6 @@ module kittery_lane (
     reg        first_q2;
     reg        last_q2;
     reg        valid_q3;
-    reg        first_q3;
     reg        last_q3;
     reg        done_q4;
     wire       hold_load;
@@ -79,7 +80,6 @@ module kittery_lane (
             first_q2        <= 1'b0;
             last_q2         <= 1'b0;
             valid_q3        <= 1'b0;
-            first_q3        <= 1'b0;
             last_q3         <= 1'b0;
             done_q4         <= 1'b0;
             pk_valid        <= 1'b0;
@@ -109,7 +109,6 @@ module kittery_lane (
             first_q2 <= first_q1;
             last_q2  <= last_q1;
             valid_q3 <= valid_q2;
-            first_q3 <= first_q2;
             last_q3  <= last_q2;
             done_q4  <= valid_q3 & last_q3;
             pk_valid <= done_q4;
@@ -407,24 +406,24 @@ module kittery_lane (
     );
 
     // ------------------------------------------------------------------------
-    // End of angle: rescale to 16 bits and hold
+    // End of angle: rescale to 20 bits and hold
     // ------------------------------------------------------------------------
-    reg  [127:0] hold_parts;
+    reg  [159:0] hold_parts;
     reg  [26:0]  hold_power;
     reg  [7:0]   hold_angle;
     reg          hold_par;
-    wire [127:0] rescaled;
+    wire [159:0] rescaled;
 
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : gen_rescale
-            wire [17:0] shifted;
+            wire [22:0] shifted;
             wire        in_range;
 
-            assign shifted                = projection[32 * p + 14 +: 18];
-            assign in_range               = (shifted[17:15] == 3'b000) | (shifted[17:15] == 3'b111);
-            assign rescaled[16 * p +: 16] = in_range    ? shifted[15:0] :
-                                            shifted[17] ? 16'h8000 : 16'h7fff;
+            assign shifted                = projection[32 * p + 9 +: 23];
+            assign in_range               = (shifted[22:19] == 4'b0000) | (shifted[22:19] == 4'b1111);
+            assign rescaled[20 * p +: 20] = in_range    ? shifted[19:0] :
+                                            shifted[22] ? 20'h80000 : 20'h7ffff;
         end
     endgenerate
 
@@ -440,18 +439,18 @@ module kittery_lane (
     // ------------------------------------------------------------------------
     // Stages Q1 to Q4: shared squarer and residual
     // ------------------------------------------------------------------------
-    reg  [15:0] value_q1;
-    reg  [7:0]  one_q1;
-    reg  [7:0]  two_q1;
-    reg  [7:0]  negative_q1;
-    wire [7:0]  one_next;
-    wire [7:0]  two_next;
-    wire [7:0]  negative_next;
-    wire [15:0] selected;
+    reg  [19:0] value_q1;
+    reg  [9:0]  one_q1;
+    reg  [9:0]  two_q1;
+    reg  [9:0]  negative_q1;
+    wire [9:0]  one_next;
+    wire [9:0]  two_next;
+    wire [9:0]  negative_next;
+    wire [19:0] selected;
 
-    assign selected = hold_parts[16 * sequence_index +: 16];
+    assign selected = hold_parts[20 * sequence_index +: 20];
 
-    kittery_scan_booth #(.WIDTH(16)) u_booth_square (
+    kittery_scan_booth #(.WIDTH(20)) u_booth_square (
         .value    (selected),
         .one      (one_next),
         .two      (two_next),
@@ -465,15 +464,16 @@ module kittery_lane (
         negative_q1 <= negative_next;
     end
 
-    wire [31:0] square_sum;
-    wire [31:0] square_carry;
-    reg  [31:0] sum_q2;
-    reg  [31:0] carry_q2;
+    wire [39:0] square_sum;
+    wire [39:0] square_carry;
+    reg  [39:0] sum_q2;
+    reg  [39:0] carry_q2;
 
     kittery_scan_product #(
-        .MULTIPLICAND_WIDTH (16),
-        .DIGITS             (8),
-        .WIDTH              (32)
+        .MULTIPLICAND_WIDTH (20),
+        .DIGITS             (10),
+        .WIDTH              (40),
+        .BIAS               (SQUARE_BIAS)
     ) u_square (
         .one          (one_q1),
         .two          (two_q1),
@@ -488,32 +488,27 @@ module kittery_lane (
         carry_q2 <= square_carry;
     end
 
-    // The square is at most 2^30, so it is exact modulo 2^32 without the offset
-    wire [31:0] corrected_sum;
-    wire [31:0] corrected_carry;
-    reg  [31:0] square_q3;
+    // The square plus 2^9 is below 2^39, so it is exact modulo 2^40
+    wire [39:0] square_full;
+    reg  [28:0] square_q3;
 
-    kittery_scan_csa #(.WIDTH(32)) u_correct (
-        .a     (sum_q2),
-        .b     (carry_q2),
-        .c     (SQUARE_MINUS),
-        .sum   (corrected_sum),
-        .carry (corrected_carry)
-    );
+    assign square_full = sum_q2 + carry_q2;
 
     always @(posedge lane_clk) begin
-        square_q3 <= corrected_sum + corrected_carry;
+        square_q3 <= square_full[38:10];
     end
 
-    // d = |a|^2 - sum of squares, at least -2^33
+    // d = |a|^2 - sum of squares, at least -2^31. The residual takes |a|^2
+    // a cycle before the first square arrives, which keeps the load
+    // multiplexer off the subtraction's path. The load comes at least three
+    // cycles after the previous angle's output has been taken.
     reg  [35:0] residual;
-    wire [35:0] residual_base;
-
-    assign residual_base = first_q3 ? {9'd0, hold_power} : residual;
 
     always @(posedge lane_clk) begin
-        if (valid_q3) begin
-            residual <= residual_base - {4'd0, square_q3};
+        if (first_q2) begin
+            residual <= {9'd0, hold_power};
+        end else if (valid_q3) begin
+            residual <= residual - {7'd0, square_q3};
         end
     end
 

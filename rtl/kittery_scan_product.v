@@ -6,10 +6,15 @@
 // to it and keeps every row non-negative. So sum + carry equals the product
 // plus OFFSET exactly, with no carry lost, and the caller removes OFFSET once
 // per accumulation. WIDTH must hold the product plus OFFSET.
+//
+// BIAS is added for free in the gaps of the correction row, so it must have
+// no bit set at an even position below 2 DIGITS. Sums modulo 2^WIDTH then
+// hold the product plus OFFSET plus BIAS.
 module kittery_scan_product #(
-    parameter MULTIPLICAND_WIDTH = 16,
-    parameter DIGITS             = 6,
-    parameter WIDTH              = 28
+    parameter             MULTIPLICAND_WIDTH = 16,
+    parameter             DIGITS             = 6,
+    parameter             WIDTH              = 28,
+    parameter [WIDTH-1:0] BIAS               = {WIDTH{1'b0}}
 ) (
     input  wire [DIGITS-1:0]             one,
     input  wire [DIGITS-1:0]             two,
@@ -21,13 +26,13 @@ module kittery_scan_product #(
 
     localparam MW = MULTIPLICAND_WIDTH;
 
-    // Partial product rows, up to eight digits
-    wire [8*WIDTH-1:0] rows;
-    wire [WIDTH-1:0]   negative_row;
+    // Partial product rows, up to ten digits
+    wire [10*WIDTH-1:0] rows;
+    wire [WIDTH-1:0]    negative_row;
 
     genvar j;
     generate
-        for (j = 0; j < 8; j = j + 1) begin : gen_row
+        for (j = 0; j < 10; j = j + 1) begin : gen_row
             if (j < DIGITS) begin : gen_digit
                 wire [MW:0] magnitude;
                 wire [MW:0] signed_row;
@@ -45,18 +50,20 @@ module kittery_scan_product #(
         end
     endgenerate
 
-    // Two's complement corrections
+    // Two's complement corrections and bias
     generate
         for (j = 0; j < WIDTH; j = j + 1) begin : gen_negative
             if (j % 2 == 0 && j / 2 < DIGITS) begin : gen_bit
                 assign negative_row[j] = negative[j / 2];
-            end else begin : gen_zero
-                assign negative_row[j] = 1'b0;
+            end else begin : gen_bias
+                assign negative_row[j] = BIAS[j];
             end
         end
     endgenerate
 
-    // Nine rows to two in four levels
+    // Up to eight digits the corrections join the third group, and four
+    // levels reduce nine rows to two. More digits need a fifth level.
+    wire [WIDTH-1:0] third_row;
     wire [WIDTH-1:0] first_sum;
     wire [WIDTH-1:0] first_carry;
     wire [WIDTH-1:0] second_sum;
@@ -69,6 +76,8 @@ module kittery_scan_product #(
     wire [WIDTH-1:0] high_carry;
     wire [WIDTH-1:0] merged_sum;
     wire [WIDTH-1:0] merged_carry;
+
+    assign third_row = (DIGITS <= 8) ? negative_row : rows[8 * WIDTH +: WIDTH];
 
     kittery_scan_csa #(.WIDTH(WIDTH)) u_first (
         .a     (rows[0 +: WIDTH]),
@@ -89,7 +98,7 @@ module kittery_scan_product #(
     kittery_scan_csa #(.WIDTH(WIDTH)) u_third (
         .a     (rows[6 * WIDTH +: WIDTH]),
         .b     (rows[7 * WIDTH +: WIDTH]),
-        .c     (negative_row),
+        .c     (third_row),
         .sum   (third_sum),
         .carry (third_carry)
     );
@@ -118,12 +127,45 @@ module kittery_scan_product #(
         .carry (merged_carry)
     );
 
-    kittery_scan_csa #(.WIDTH(WIDTH)) u_final (
-        .a     (merged_sum),
-        .b     (merged_carry),
-        .c     (high_carry),
-        .sum   (sum),
-        .carry (carry)
-    );
+    generate
+        if (DIGITS <= 8) begin : gen_four_levels
+            kittery_scan_csa #(.WIDTH(WIDTH)) u_final (
+                .a     (merged_sum),
+                .b     (merged_carry),
+                .c     (high_carry),
+                .sum   (sum),
+                .carry (carry)
+            );
+        end else begin : gen_five_levels
+            wire [WIDTH-1:0] last_sum;
+            wire [WIDTH-1:0] last_carry;
+            wire [WIDTH-1:0] joined_sum;
+            wire [WIDTH-1:0] joined_carry;
+
+            kittery_scan_csa #(.WIDTH(WIDTH)) u_last (
+                .a     (high_carry),
+                .b     (rows[9 * WIDTH +: WIDTH]),
+                .c     (negative_row),
+                .sum   (last_sum),
+                .carry (last_carry)
+            );
+
+            kittery_scan_csa #(.WIDTH(WIDTH)) u_joined (
+                .a     (merged_sum),
+                .b     (merged_carry),
+                .c     (last_sum),
+                .sum   (joined_sum),
+                .carry (joined_carry)
+            );
+
+            kittery_scan_csa #(.WIDTH(WIDTH)) u_final (
+                .a     (joined_sum),
+                .b     (joined_carry),
+                .c     (last_carry),
+                .sum   (sum),
+                .carry (carry)
+            );
+        end
+    endgenerate
 
 endmodule

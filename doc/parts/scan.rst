@@ -163,29 +163,69 @@ Quantity          Width        Unit          Notes
 a_m (I, Q)        12 bits      2^-11         Steering word
 W(m, k) (re, im)  16 bits      2^-14         Basis word
 s_k (re, im)      32 bits      2^-25         Sum of 24 products, exact
-v_k (re, im)      16 bits      2^-11         sat16((s_k + 2^13) >> 14)
+v_k (re, im)      20 bits      2^-16         sat20((s_k + 2^8) >> 9)
+q (each part)     29 bits      2^-22         (v^2 + 2^9) >> 10
 \|a\|^2           27 bits      2^-22         Sum of 24 squares, exact
-d                 36 bits      2^-22         \|a\|^2 - sum of \|v_k\|^2
+d                 36 bits      2^-22         \|a\|^2 - sum of the eight q
 ``pk_d``          32 bits      2^-22         max(d, 1)
 ================= ============ ============= ===============================
 
 s_k = sum over m of conj(W(m, k)) a_m, so its real part is
 W_re a_I + W_im a_Q and its imaginary part W_re a_Q - W_im a_I. With any
 16-bit W and 12-bit a, \|s_k\| stays below 2^31, so 32 bits hold it exactly.
-v_k saturates to 16 bits only if a column's norm is well above 1, which a
-unit-norm basis never reaches. d ranges from -2^33 to below 2^27 and is
-clamped to at least 1 before output.
+\|a\| is at most 4.9, so a part of v_k saturates only when a column's norm
+exceeds 1.6, which a unit-norm basis never reaches. A saturated part gives
+q = 2^28, more than the largest \|a\|^2 (24 x 2^22), so d is then negative
+and the output is 1 whatever the other parts are. d ranges from -2^31 to
+below 2^27 and is clamped to at least 1 before output. No square lies
+exactly halfway between two multiples of 2^10, so the rounding of q has no
+ties.
 
-5.2 Stages
+5.2 Precision
+-------------
+
+The rounding of s_k is the only error of the lane that matters. A part
+rounded with error e changes d by about 2 v e, so the error grows with the
+projection and is largest near the sources. The table compares roundings
+of s_k to 2^-11 (16-bit parts), 2^-14, 2^-15 and 2^-16 with exact
+arithmetic on the same words. The error of d is taken against the
+floating-point spectrum of the same basis words, over 80 bases of one to
+four sources on the test grid. The misses and the worst angle errors come
+from the accuracy study of the reference model (Kittery-DOA reference
+model, section 4), at seeds 1 to 7 with 20 trials each, over the target's
+SNR range. Exact means no rounding in the lane, and the target is 0.1
+steps.
+
+=========== =========== ========== ======== ============================
+Unit of     Error of d  Largest    Misses   Worst error (steps) at
+v_k         (rms, LSB)  (LSB)               8, 12, 16, 24 steps apart
+=========== =========== ========== ======== ============================
+2^-11       1,770       12,738     694      0.491, 0.393, 0.111, 0.052
+2^-14       221         1,411      30       0.345, 0.120, 0.039, 0.017
+2^-15       111         787        15       0.228, 0.147, 0.039, 0.017
+2^-16       55          404        11       0.205, 0.131, 0.035, 0.014
+Exact       0           0          11       0.205, 0.135, 0.035, 0.014
+=========== =========== ========== ======== ============================
+
+At 2^-16 the lane adds no miss to those of exact arithmetic, so the
+remaining misses come from the solver's basis words. A finer unit would
+cost a wider squarer for no gain. The squarer takes 20 bits at 2^-16 as
+at 2^-15, because both need ten Booth digits. Rounding to 2^-14 would
+save a digit but not a level of the squarer's tree.
+
+5.3 Stages
 ----------
 
-Each lane has 16 products of 12 x 16 bits (four complex products) and two
-squares of 12 bits. The products use radix-4 Booth digits of the steering
-word, and the partial products are summed in carry-save form. Each partial
-product has its sign bit inverted, which adds a known offset and keeps every
-row non-negative, so no carry is lost in the carry-save rows. The
-accumulators start at minus the offsets of a whole angle, plus 2^13 for the
-rounding of s_k, so the offsets cost no logic per cycle.
+Each lane has 16 products of 12 x 16 bits (four complex products), two
+squares of 12 bits and one shared squarer of 20 bits. The products use
+radix-4 Booth digits of the steering word, and the partial products are
+summed in carry-save form. Each partial product has its sign bit inverted,
+which adds a known offset and keeps every row non-negative, so no carry is
+lost in the carry-save rows. The accumulators start at minus the offsets of
+a whole angle, plus 2^8 for the rounding of s_k, so the offsets cost no
+logic per cycle. The squarer adds minus its offset, plus 2^9 for the
+rounding of q, in the unused bit positions of its correction row, which
+also costs no logic.
 
 ============== ===========================================================
 Stage          Work
@@ -197,17 +237,23 @@ M1             Partial products and a tree of nine rows to two for each
 M2             Accumulators: the two products of each part and the
                carry-save accumulator, six rows to two
 Hold           At the end of the angle: the eight parts are added out,
-               shifted by 14 and saturated, and \|a\|^2 is added out
-Q1 to Q4       One shared squarer takes the eight parts in eight cycles:
-               Booth digits, partial products, addition, and subtraction
-               from \|a\|^2
+               shifted by 9 and saturated to 20 bits, and \|a\|^2 is
+               added out
+Q1             Part select and its ten Booth digits
+Q2             Partial products and a tree of eleven rows to two in five
+               levels
+Q3             Addition and shift by 10
+Q4             Subtraction from the residual, which is loaded with
+               \|a\|^2 in the cycle before the first square arrives
 Output         Clamp to at least 1, ``pk_valid``, ``pk_d``, ``pk_angle``,
                ``pk_par``
 ============== ===========================================================
 
-The squarer is shared because the lane has 12 cycles for each angle. Each
-column keeps its own copy of the Booth digits to limit their fan-out, which
-sets the longest path.
+The squarer is shared because the lane has 12 cycles for each angle and
+needs eight of them. Each column keeps its own copy of the Booth digits to
+limit their fan-out. Loading the residual ahead of the first square keeps
+the load multiplexer out of the subtraction, which is otherwise the lane's
+longest path.
 
 6. Latency
 ==========
@@ -268,17 +314,21 @@ The results of the runs at each L are as follows.
 L     Cycles per    Lane-cycles  Values      Straddling   Errors
       detection                  checked     rounds
 ===== ============= ============ =========== ============ ================
-1     3,072         3,072        13,052      0            0
-2     1,536         3,072        13,048      0            0
-3     1,024         3,072        13,045      29           0
-4     768           3,072        13,160      0            0
+1     3,072         3,072        13,820      0            0
+2     1,536         3,072        13,816      0            0
+3     1,024         3,072        13,814      31           0
+4     768           3,072        13,808      0            0
 ===== ============= ============ =========== ============ ================
 
 ``make -C tests/unit/scan`` runs the model tests and the bench at L = 1 to
-4. Two faults put in on purpose were found and then removed: a rounding
-constant of s_k one less than 2^13, which changed d at a few angles of
-several detections, and a bank map without the correction at the
-detection boundary.
+4. Faults put in on purpose were found and then removed: a bank map
+without the correction at the detection boundary, a rounding constant of
+s_k one less than 2^8 (144 wrong values at L = 3), squares truncated
+instead of rounded (10,635), the shift of the squares one bit off
+(12,956), saturation at 21 bits instead of 20 (9) and no saturation
+(15). Only the last detection of the vectors, whose parts come close to
+2^20 at angles 126 to 128 and 200, finds the saturation faults, because
+any saturated part drives d below zero.
 
 8. Size
 =======
@@ -290,9 +340,13 @@ estimates.
 ================= ========== ========== ============ ======================
 Unit              Cells      Registers  Area (mm2)   Estimated slack (ns)
 ================= ========== ========== ============ ======================
-Scan unit, L = 3  45,461     7,570      0.468        +0.13
-One lane (mean)   14,700     2,300      0.150
+Scan unit, L = 3  45,770     7,726      0.484        +0.10
+One lane          14,431     2,369      0.156        +0.05
 Basis store       5,867      3,661      0.093        +2.10
 ================= ========== ========== ============ ======================
 
 The slack is the synthesis estimate of the layout, not a sign-off figure.
+The lane's row is a synthesis of the lane alone, whose latest path runs
+from the accumulators through the rescaling to the hold registers. The
+20-bit parts cost each lane about 5,100 um2 over 16-bit parts, 3.4% of
+its area, mostly in the squarer.

@@ -12,9 +12,14 @@
 
 The grid is a calibrated twelve-channel array at full scale, with a few
 angles of extreme words. The detections cover K = 1 to 4, the three error
-statuses, the RANK warning, a noiseless source on a grid angle (d clamps to
-1), a basis of full-scale random words (the rescaled projection saturates)
-and eight normal detections in a row for the throughput figure.
+statuses, the RANK warning, a source on a grid angle with a column norm
+just above 1 (d is negative there and clamps to 1), a basis of full-scale
+random words (the rescaled projection saturates), unit columns that give
+d = 0 exactly at angle 102, eight normal detections in a row for the
+throughput figure, and a column that puts the parts of s_k just below and
+just above 2^20 (in units of 2^-16) at angle 200 and close to it at the
+angles near broadside, where a part that wrapped instead of saturating
+would leave d large.
 """
 
 import os
@@ -52,6 +57,12 @@ def make_grid(rng):
     grid_q[200] = -2048
     grid_i[201] = 2047
     grid_q[201] = -2048
+
+    # Only the elements that unit_columns() picks, so d = 0 there
+    picked = np.arange(0, lane.CHANNELS, 3)
+    others = np.setdiff1d(np.arange(lane.CHANNELS), picked)
+    grid_i[102, others] = 0
+    grid_q[102, others] = 0
     return grid_i, grid_q
 
 
@@ -81,9 +92,9 @@ def subspace(rng, grid_i, grid_q, order, noise=0.05):
     return quantize(q)
 
 
-def on_grid(grid_i, grid_q, t):
+def on_grid(grid_i, grid_q, t, gain=1.0):
     a = steering(grid_i, grid_q, t)
-    return quantize((a / np.linalg.norm(a)).reshape(-1, 1))
+    return quantize((gain * a / np.linalg.norm(a)).reshape(-1, 1))
 
 
 def full_scale(rng):
@@ -92,6 +103,12 @@ def full_scale(rng):
     w_re[0, 0] = -32768
     w_im[0, 0] = -32768
     return w_re.astype(np.int64), w_im.astype(np.int64)
+
+
+def near_wrap(grid_i, grid_q, t, margin=0.05):
+    a = steering(grid_i, grid_q, t)
+    target = (16 - margin) + 1j * (16 + margin)
+    return quantize((a * np.conj(target) / np.vdot(a, a)).reshape(-1, 1))
 
 
 def unit_columns():
@@ -111,7 +128,7 @@ def descriptor(tag, order, status, threshold, drops=0):
 
 def detections(rng, grid_i, grid_q):
     """(order, status, basis or None) in commit order."""
-    yield 1, 0, on_grid(grid_i, grid_q, 40)
+    yield 1, 0, on_grid(grid_i, grid_q, 40, gain=1.001)
     yield 2, 0, subspace(rng, grid_i, grid_q, 2)
     yield 2, GRID, None
     yield 3, 0, subspace(rng, grid_i, grid_q, 3)
@@ -125,6 +142,7 @@ def detections(rng, grid_i, grid_q):
         yield order, 0, subspace(rng, grid_i, grid_q, order)
     yield 3, GRID | FRAME, None
     yield 4, 0, unit_columns()
+    yield 1, 0, near_wrap(grid_i, grid_q, 200)
 
 
 def hexline(value, digits):

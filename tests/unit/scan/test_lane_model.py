@@ -34,7 +34,8 @@ def words_to_complex(w_re, w_im, grid_i, grid_q):
 @pytest.mark.parametrize("order", [1, 2, 3, 4])
 def test_rounding_is_the_only_error(grid, order):
     # With the same words, the model differs from exact arithmetic only by
-    # rounding each projection part to 2^-11, at most |v| + 1/4 per part.
+    # rounding each projection part to 2^-16, at most (|v| + 1/4) / 2^10 per
+    # part, and each square to 2^-22, at most 1/2.
     grid_i, grid_q = grid
     rng = np.random.default_rng(order)
     w_re, w_im = make_cases.subspace(rng, grid_i, grid_q, order)
@@ -42,7 +43,7 @@ def test_rounding_is_the_only_error(grid, order):
     exact = lane.spectrum_float(w, a)
     model = np.array(lane.spectrum(w_re, w_im, grid_i, grid_q))
     parts = np.abs(np.concatenate([(a @ w.conj()).real, (a @ w.conj()).imag], axis=1))
-    bound = np.sum(parts * 2 ** 11 + 0.25, axis=1) + 1
+    bound = np.sum(parts * 2 ** 6 + 2 ** -12 + 0.5, axis=1) + 1
     unclamped = model > 1
     assert np.all(np.abs(model - exact)[unclamped] <= bound[unclamped])
 
