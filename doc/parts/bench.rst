@@ -1,0 +1,259 @@
+=====================================
+Kittery-DOA top-level testbench
+=====================================
+
+The top-level testbench ``tb/kittery_tb.sv`` checks the block at its ports
+against the reference model. It drives the input stream from a list of input
+events, receives every report on the tracker side, and compares each report
+beat with the model's expected beats, bit for bit and in order. It also
+checks the AXI4-Stream rules, the reset behaviour of both ports and the
+throughput and latency figures. The design is instantiated once as ``dut``
+with its parameters as set in ``kittery_defs.vh``. ``scan_en``,
+``test_mode`` and ``scan_in`` are held at 0.
+
+1. Operation
+============
+
+1.1 Clocks and reset
+--------------------
+
+``clk`` runs at the period given by ``+period_ns`` (9.615 ns). ``trk_clk``
+runs at 13.333 ns and starts 2.371 ns after ``clk``, so the two clocks keep
+no fixed phase. ``rst_n`` is held low for the first 10 core cycles. Every
+input signal is driven on the rising edge of ``clk`` and every report signal
+is sampled on the rising edge of ``trk_clk``.
+
+1.2 Input events
+----------------
+
+The bench reads ``tests/cases/NAME.in`` and ``tests/cases/NAME.out``, where
+NAME comes from ``+test``. Both files are written by ``tests/gen_cases.py``
+from the reference model. ``NAME.in`` holds one 64-bit hex word a line, one
+event each, in order. The event fields are as follows.
+
+=========== ============================================================
+Bits        Meaning
+=========== ============================================================
+[63:60]     Kind: 0 end of list, 1 input beat, 2 reset, 3 wait, 4 idle
+[59:44]     Count: idle core cycles before a beat, or the length of a
+            reset or an idle event
+[33]        tuser of the beat
+[32]        tlast of the beat
+[31:0]      tdata of the beat
+=========== ============================================================
+
+A beat is offered after its idle cycles and held with tvalid at 1 until it
+is accepted. The next beat can be offered in the cycle after the handshake.
+A reset holds ``rst_n`` low for its count of core cycles. The event after a
+reset is offered from the first cycle in which ``rst_n`` is high, while the
+core domain is still in reset, so that the first access after each reset is
+tested. A wait holds the input until every detection sent since the last
+reset has been reported. An idle event holds tvalid low.
+
+1.3 Expected reports
+--------------------
+
+``NAME.out`` holds one 68-bit hex word a line, one expected report beat
+each, in order. The fields are as follows.
+
+=========== ============================================================
+Bits        Meaning
+=========== ============================================================
+[67]        End of list
+[66]        Reset boundary, one for each reset event
+[64]        tlast of the beat
+[63:0]      tdata of the beat
+=========== ============================================================
+
+The beats listed ahead of a reset boundary belong to detections accepted
+before that reset. Any prefix of them may arrive before the reset, and the
+rest are lost when ``rst_n`` falls. Every beat after the last boundary must
+arrive.
+
+2. Checks
+=========
+
+The bench stops at the first failed check with ``BENCH FAIL`` and the reason,
+then calls ``$fatal``. A run that passes every check ends with the line
+``BENCH PASS``. The checks are as follows.
+
+============================ =================================================
+Check                        Rule
+============================ =================================================
+Report data                  Every report beat equals the next expected beat
+                             in tdata and tlast. A beat past the end of the
+                             list or past a reset boundary before its reset
+                             fails, so a report cannot be duplicated.
+Report count                 After the last reset, the reports received equal
+                             the detection headers sent, so none is lost.
+Report stream protocol       Once m_axis_tvalid is 1 it stays 1 until the
+                             handshake, and m_axis_tdata and m_axis_tlast do
+                             not change meanwhile.
+Input ready in reset         s_axis_tready is 0 within 0.1 ns of rst_n
+                             falling, at every core edge while rst_n is low,
+                             and at the two core edges after it rises.
+Report valid in reset        m_axis_tvalid is 0 within 0.1 ns of rst_n
+                             falling, at every tracker edge while rst_n is
+                             low, and at the two tracker edges after it rises.
+Known outputs                s_axis_tready and m_axis_tvalid are 0 or 1 at
+                             every edge after reset.
+Input back-pressure          Where a run sets a minimum, s_axis_tready was
+                             low for at least that many consecutive cycles
+                             while a beat was offered.
+Watchdog                     No handshake on either port for
+                             6 x (3,072 / L + 1,500) core cycles, outside
+                             idle, reset and held periods, fails the run, as
+                             does a run past 2,000,000 core cycles.
+Vector files                 Both files end with an end-of-list line, the
+                             resets equal the boundaries, and the reports
+                             after the last boundary equal the detections
+                             after the last reset.
+============================ =================================================
+
+3. Options
+==========
+
+Each run is selected by ``+test`` and shaped by the options below. A run's
+defaults depend on its name, and any option given on the command line
+overrides them.
+
+================== ======= ====================================================
+Plusarg            Default Meaning
+================== ======= ====================================================
++test=NAME         --      Vector files to use
++seed=N            1       Seed of ``$urandom`` for stalls and gaps
++stall=PERCENT     0       Chance that m_axis_tready is 0 in a tracker cycle
++hold=CYCLES       0       m_axis_tready held at 0 for this many core cycles
+                           from the first report beat offered
++hold_every=N      0       Repeat the hold after every N reports (0: once)
++hold_reset=1      0       Hold m_axis_tready at 0 before every second reset,
+                           from the last wait ahead of it, so that the reset
+                           meets a full report FIFO
++trk_stop=CYCLES   0       Stop trk_clk at every second reset, starting with
+                           the second, until this many core cycles after
+                           rst_n rises, so the tracker side stays in reset
++gap=PERCENT       0       Chance of 1 to 8 extra idle cycles before a beat
++backpressure=N    0       Minimum input back-pressure, in core cycles
++watchdog=CYCLES   see 2   Cycles without a handshake before the run fails
++max_cycles=N      2000000 Longest run in core cycles
++period_ns=T       9.615   Core clock period
+================== ======= ====================================================
+
+The runs that change these defaults are set as follows.
+
+============= ====================================================
+Run           Defaults
+============= ====================================================
+stalls        +stall=30 +hold=11000 +backpressure=1000
+reset         +stall=50 +hold_reset=1 +trk_stop=4000
+backpressure  +stall=50 +gap=20 +backpressure=100
+============= ====================================================
+
+The 11,000-cycle hold exceeds the 10,400 core cycles (100 us) of the second
+stall case of the design review.
+
+4. Figures
+==========
+
+Two runs print figures for sign-off. They are printed only when the report
+port is not stalled.
+
+================= ========== =================================================
+Figure            Run        Definition
+================= ========== =================================================
+detection_cycles  workload   Mean interval between the handshakes of
+                             consecutive report headers, from the second
+                             report to the last, in core cycles, rounded to
+                             the nearest cycle. The first report, which
+                             waits for the pipeline to fill, is left out.
+lanes             workload   L, from ``KITTERY_LANES``
+latency_cycles    latency    Largest number of core cycles from the
+                             handshake of a detection's last sample to the
+                             handshake of its report's last beat
+================= ========== =================================================
+
+A report header is seen in the tracker clock, so each end of the span can be
+off by up to 1.4 core cycles. Over the 22 intervals of 24 detections the
+mean moves by at most 0.13 cycle.
+
+5. Runs
+=======
+
+Sign-off runs each of the following plusarg sets once, with
+``+period_ns=9.615`` added last. The table gives what each run shows and
+the design-review finding that it covers.
+
+======================================= ============================================== ==========
+Run                                     What it shows                                  Finding
+======================================= ============================================== ==========
++test=workload                          Grid load, settings and 32 back-to-back        R1
+                                        detections of mixed K. Gives
+                                        detection_cycles and lanes, and the
+                                        activity for power.
++test=latency                           Single detections with a wait after each,      --
+                                        K = 1 to 4. Gives latency_cycles.
++test=straddle                          Back-to-back detections with peaks near        R1
+                                        angles 1 to 3 and 252 to 254, where a lane
+                                        round holds two detections.
++test=stalls +seed=1                    An 11,000-cycle report stall and 30% random    R2
+                                        stalls. The queue fills and s_axis_tready
+                                        falls, and every report arrives once, in
+                                        order.
++test=steering                          Short, long, truncated and reset-cut           R3, S1
+                                        steering loads, detections before any load,
+                                        and a load that arrives while five
+                                        detections are ahead of it, which keep the
+                                        old grid.
++test=framing                           Truncated, over-long and headerless            R4, S3
+                                        packets of every type, early tlast,
+                                        unknown types, settings with K = 0, 5 and
+                                        7 or a wrong length, and a detection before
+                                        any settings, each followed by a good
+                                        packet.
++test=numeric                           All-zero and full-scale input, a noiseless     R5, R6, S2
+                                        source at K = 4 and on a grid angle at
+                                        K = 1, K above the number of sources, and
+                                        equal neighbouring values on a slope.
++test=settings                          Threshold and K changed between                --
+                                        back-to-back detections, and the threshold
+                                        at and around a peak's d.
++test=reset +seed=2                     Resets during a detection, during a            --
+                                        steering load and while reports leave,
+                                        each followed by a beat in the first cycle
+                                        after rst_n rises. Reports are held before
+                                        every second reset, and trk_clk stops
+                                        across the others.
++test=backpressure +seed=3              Random input gaps, a full queue and 50%        R2
+                                        random report stalls.
++test=stalls +seed=7 +stall=70          The stall run with other timing.               R2
++test=backpressure +seed=11 +stall=90   The back-pressure run with 90% report stalls.  R2
+======================================= ============================================== ==========
+
+6. Running the bench
+====================
+
+``tclsh tb/run_bench.tcl`` builds the bench with Verilator from
+``tb/kittery_tb.f`` and runs every run that ``design.json`` lists. It prints
+each run's last line and figures, and exits with 1 if any run fails. Runs
+given on the command line replace the list, and ``-poppy`` runs them in the
+four-state simulator instead. The logs are written to ``build/bench``.
+
+7. Results
+==========
+
+All twelve runs pass on the RTL in Verilator and in the four-state
+simulator, at L = 3 and at L = 1. Together they take 4.3 s at L = 3 and
+10.5 s at L = 1 in Verilator. The figures are as follows.
+
+=== ================= ======== ===================================================
+L   Figure            Value    Limit
+=== ================= ======== ===================================================
+3   detection_cycles  1,024    3,072 / L = 1,024 (30,721 cycles over 30 intervals)
+3   latency_cycles    2,267    3,072 / L + 1,500 = 2,524
+1   detection_cycles  3,072    3,072 (92,161 cycles over 30 intervals)
+1   latency_cycles    4,307    4,572
+=== ================= ======== ===================================================
+
+A copy of ``workload.out`` with one bit changed in its twentieth beat fails
+at that beat, which shows that the comparison can fail. Gate-level runs
+have not been made yet.
