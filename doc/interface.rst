@@ -208,13 +208,22 @@ every packet, detection and report in flight, the grid-valid bit, the
 settings and the drop count. The contents of the steering banks are kept,
 but the grid is invalid until the next good load.
 
+s_axis_tready rises at the first core edge after the core domain leaves
+reset. An input beat that is offered from the moment rst_n rises is
+therefore accepted at the fourth rising edge of clk after rst_n rises, and
+not earlier.
+
 If trk_clk is stopped while rst_n is low, the tracker domain stays in reset
 after rst_n rises. The core domain then accepts detections until the report
 FIFO and the queue are full, and s_axis_tready stays 0 from then on. Reports
 leave in order once trk_clk runs.
 
 In test mode (test_mode = 1) the reset synchronizers are bypassed, so rst_n
-acts directly on every register.
+acts directly on every register. Both domains leave reset as rst_n rises,
+whether or not trk_clk runs, and an input beat offered from that moment is
+accepted at the second core edge after rst_n rises. test_mode acts on the
+reset path alone, so with scan_en at 0 the block otherwise works as in
+functional mode. test_mode must change only while rst_n is low.
 
 6. Throughput and latency
 =========================

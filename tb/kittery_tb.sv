@@ -17,8 +17,17 @@ module kittery_tb;
     localparam POWER_ON_CYCLES = 10;
     localparam QUIET_CYCLES    = 400;
 
-    // Reset release takes two cycles of each clock
-    localparam RELEASE_EDGES = 2;
+    // Reset release takes two cycles of each clock. A beat offered as
+    // rst_n rises is taken at the fourth core edge, or the second in test mode.
+    localparam RELEASE_EDGES     = 2;
+    localparam FIRST_ACCEPT      = 4;
+    localparam TEST_FIRST_ACCEPT = 2;
+
+    // Throughput and latency limits, in core cycles. Report handshakes are
+    // seen at tracker edges, up to 1.4 core cycles late.
+    localparam DETECTION_LIMIT = 3072 / `KITTERY_LANES;
+    localparam LATENCY_LIMIT   = DETECTION_LIMIT + 1500;
+    localparam SAMPLING_SLACK  = 2;
 
     // Unused bit [65] marks lines that no file wrote
     localparam [67:0] OUT_EMPTY = 68'h2_0000_0000_0000_0000;
@@ -51,6 +60,7 @@ module kittery_tb;
     wire        m_axis_tlast;
     wire        m_axis_tvalid;
     reg         m_axis_tready;
+    reg         test_mode;
     wire [7:0]  scan_out;
 
     kittery_doa dut (
@@ -67,7 +77,7 @@ module kittery_tb;
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
     );
@@ -87,6 +97,7 @@ module kittery_tb;
     integer min_backpressure;
     integer hold_reset;
     integer trk_stop;
+    integer test_mode_reset;
     integer watchdog_cycles;
     integer max_cycles;
     reg     started;
@@ -141,6 +152,11 @@ module kittery_tb;
     integer    quiet;
     integer    idle_run;
     integer    last_progress;
+    reg        test_segment;
+    reg        releasing;
+    reg        release_check;
+    integer    release_cycle;
+    integer    first_accept;
     reg        in_detection;
     integer    detection_beats;
     reg [63:0] current;
@@ -190,15 +206,17 @@ module kittery_tb;
             min_backpressure = 0;
             hold_reset       = 0;
             trk_stop         = 0;
+            test_mode_reset  = 0;
             if (test == "stalls") begin
                 stall_percent    = 30;
                 hold_cycles      = 11000;
                 min_backpressure = 1000;
             end
             if (test == "reset") begin
-                stall_percent = 50;
-                hold_reset    = 1;
-                trk_stop      = 4000;
+                stall_percent   = 50;
+                hold_reset      = 1;
+                trk_stop        = 4000;
+                test_mode_reset = 4;
             end
             if (test == "backpressure") begin
                 stall_percent    = 50;
@@ -212,10 +230,11 @@ module kittery_tb;
             void'($value$plusargs("backpressure=%d", min_backpressure));
             void'($value$plusargs("hold_reset=%d", hold_reset));
             void'($value$plusargs("trk_stop=%d", trk_stop));
+            void'($value$plusargs("test_mode_reset=%d", test_mode_reset));
 
             // Six uncontended report latencies without a handshake
             if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-                watchdog_cycles = 6 * (3072 / `KITTERY_LANES + 1500);
+                watchdog_cycles = 6 * LATENCY_LIMIT;
             if (!$value$plusargs("max_cycles=%d", max_cycles))
                 max_cycles = 2000000;
             if (period_ns < 1.0)
@@ -307,6 +326,9 @@ module kittery_tb;
             if (tail_reports != tail_headers)
                 fail($sformatf("%0s lists %0d reports after the last reset but %0s sends %0d detections",
                                out_path, tail_reports, in_path, tail_headers));
+            if (test_mode_reset > reset_event_count)
+                fail($sformatf("test mode asked from reset %0d but %0s has %0d resets",
+                               test_mode_reset, in_path, reset_event_count));
             if (boundary_count != reset_event_count)
                 fail($sformatf("%0d reset events in %0s but %0d boundaries in %0s",
                                reset_event_count, in_path, boundary_count, out_path));
@@ -315,8 +337,8 @@ module kittery_tb;
                      `KITTERY_LANES);
             $display("INFO seed %0d, stall %0d%%, gap %0d%%, hold %0d cycles every %0d reports",
                      seed, stall_percent, gap_percent, hold_cycles, hold_every);
-            $display("INFO hold before resets %0d, tracker clock stop %0d cycles",
-                     hold_reset, trk_stop);
+            $display("INFO hold before resets %0d, tracker clock stop %0d cycles, test mode from reset %0d",
+                     hold_reset, trk_stop, test_mode_reset);
         end
     endtask
 
@@ -328,6 +350,11 @@ module kittery_tb;
             quiet              = 0;
             idle_run           = 0;
             last_progress      = 0;
+            test_segment       = 1'b0;
+            releasing          = 1'b0;
+            release_check      = 1'b0;
+            release_cycle      = 0;
+            first_accept       = FIRST_ACCEPT;
             in_detection       = 1'b0;
             detection_beats    = 0;
             core_cycle         = 0;
@@ -380,6 +407,7 @@ module kittery_tb;
         s_axis_tlast  = 1'b0;
         s_axis_tvalid = 1'b0;
         m_axis_tready = 1'b0;
+        test_mode     = 1'b0;
         started       = 1'b0;
         read_options;
         load_vectors;
@@ -471,8 +499,11 @@ module kittery_tb;
                         state = S_GAP;
                     end
                 end else if (kind == 2) begin
+                    test_segment  = (resets_started + 1 == test_mode_reset);
                     s_axis_tvalid <= 1'b0;
                     rst_n         <= 1'b0;
+                    test_mode     <= test_segment;
+                    release_check = 1'b0;
                     countdown = (count < 1) ? 1 : count;
                     segment_headers = 0;
                     in_detection = 1'b0;
@@ -483,6 +514,9 @@ module kittery_tb;
                         $display("INFO tracker clock stopped from core cycle %0d to %0d",
                                  core_cycle, trk_start);
                     end
+                    if (test_segment)
+                        $display("INFO reset %0d in test mode, at core cycle %0d",
+                                 resets_started, core_cycle);
                     resets_started = resets_started + 1;
                     state = S_RESET;
                 end else if (kind == 3) begin
@@ -525,11 +559,19 @@ module kittery_tb;
                          header_count, header_last - header_second);
                 $display("FIGURE detection_cycles %0d", mean);
                 $display("FIGURE lanes %0d", `KITTERY_LANES);
+                if (header_last - header_second
+                        > (header_count - 2) * DETECTION_LIMIT + SAMPLING_SLACK)
+                    fail($sformatf("throughput: %0d core cycles for %0d detections, %0d allowed",
+                                   header_last - header_second, header_count - 2,
+                                   (header_count - 2) * DETECTION_LIMIT));
             end
             if (test == "latency" && stall_percent == 0 && hold_cycles == 0) begin
                 if (latency_count == 0)
                     fail("latency run measured no detection");
                 $display("FIGURE latency_cycles %0d", latency_max);
+                if (latency_max > LATENCY_LIMIT + SAMPLING_SLACK)
+                    fail($sformatf("latency: %0d core cycles, %0d allowed",
+                                   latency_max, LATENCY_LIMIT));
             end
             $display("BENCH PASS");
             $finish;
@@ -545,7 +587,7 @@ module kittery_tb;
 
         // Reset: tready low in reset and until release has passed
         if (!rst_n) begin
-            core_release_edges = RELEASE_EDGES;
+            core_release_edges = test_segment ? 0 : RELEASE_EDGES;
             if (core_cycle >= 2 && s_axis_tready !== 1'b0)
                 fail($sformatf("s_axis_tready is %b while the core is in reset", s_axis_tready));
         end else if (core_release_edges > 0) begin
@@ -555,6 +597,20 @@ module kittery_tb;
                                s_axis_tready));
         end else if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
             fail("s_axis_tready is unknown");
+
+        // First transfer after a reset, for a beat offered as rst_n rose
+        if (release_check && state == S_OFFER) begin
+            if (s_axis_tready === 1'b1 && core_cycle - release_cycle != first_accept)
+                fail($sformatf("first beat after reset taken at core edge %0d after rst_n rose, expected %0d%0s",
+                               core_cycle - release_cycle, first_accept,
+                               test_segment ? " in test mode" : ""));
+            if (s_axis_tready !== 1'b1 && core_cycle - release_cycle >= first_accept)
+                fail($sformatf("s_axis_tready is %b at core edge %0d after rst_n rose%0s",
+                               s_axis_tready, core_cycle - release_cycle,
+                               test_segment ? " in test mode" : ""));
+            if (s_axis_tready === 1'b1)
+                release_check = 1'b0;
+        end
 
         // Tracker clock restart
         if (trk_stopped && core_cycle >= trk_start)
@@ -590,6 +646,7 @@ module kittery_tb;
                 countdown = countdown - 1;
                 if (countdown == 0) begin
                     rst_n <= 1'b1;
+                    releasing = 1'b1;
                     state = S_NEXT;
                 end
             end
@@ -609,6 +666,7 @@ module kittery_tb;
                 countdown = countdown - 1;
                 if (countdown == 0) begin
                     rst_n <= 1'b1;
+                    releasing = 1'b1;
                     event_index = event_index + 1;
                     state = S_NEXT;
                 end
@@ -643,6 +701,12 @@ module kittery_tb;
         endcase
         if (state == S_NEXT)
             next_event;
+        if (releasing) begin
+            release_check = (state == S_OFFER);
+            release_cycle = core_cycle;
+            first_accept  = test_segment ? TEST_FIRST_ACCEPT : FIRST_ACCEPT;
+            releasing     = 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -664,7 +728,7 @@ module kittery_tb;
             segment_reports = 0;
             in_report = 1'b0;
             stalled = 1'b0;
-            trk_release_edges = RELEASE_EDGES;
+            trk_release_edges = test_segment ? 0 : RELEASE_EDGES;
             #0.1;
             if (s_axis_tready !== 1'b0)
                 fail("s_axis_tready did not fall at once on reset");
@@ -720,7 +784,7 @@ module kittery_tb;
 
         // Reset: tvalid low in reset and until release has passed
         if (!rst_n) begin
-            trk_release_edges = RELEASE_EDGES;
+            trk_release_edges = test_segment ? 0 : RELEASE_EDGES;
             stalled = 1'b0;
             if (trk_cycle >= 3 && m_axis_tvalid !== 1'b0)
                 fail($sformatf("m_axis_tvalid is %b while the tracker side is in reset",

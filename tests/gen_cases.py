@@ -299,7 +299,7 @@ def settings_run():
 
 
 def reset_run():
-    """Resets during a detection, a load and leaving reports; beats right after."""
+    """Resets in mid-traffic, the last in test mode; beats right after."""
     rng = np.random.default_rng(9)
     tags = iter(range(100))
 
@@ -322,6 +322,10 @@ def reset_run():
     events += [Idle(2500), Reset(3)]
     events += detect() + packets.settings(2, OPEN) + detect()
     events += load() + detect() + detect()
+
+    # During a detection, in test mode (the bench sets test_mode)
+    events += cut(detect(), 70) + [Reset(4)]
+    events += detect() + load() + packets.settings(3, OPEN) + detect() + detect()
     return events
 
 

@@ -8,8 +8,9 @@ events, receives every report on the tracker side, and compares each report
 beat with the model's expected beats, bit for bit and in order. It also
 checks the AXI4-Stream rules, the reset behaviour of both ports and the
 throughput and latency figures. The design is instantiated once as ``dut``
-with its parameters as set in ``kittery_defs.vh``. ``scan_en``,
-``test_mode`` and ``scan_in`` are held at 0.
+with its parameters as set in ``kittery_defs.vh``. ``scan_en`` and
+``scan_in`` are held at 0, and ``test_mode`` is 0 outside the one test-mode
+segment of the reset run (section 1.1).
 
 1. Operation
 ============
@@ -22,6 +23,12 @@ runs at 13.333 ns and starts 2.371 ns after ``clk``, so the two clocks keep
 no fixed phase. ``rst_n`` is held low for the first 10 core cycles. Every
 input signal is driven on the rising edge of ``clk`` and every report signal
 is sampled on the rising edge of ``trk_clk``.
+
+``+test_mode_reset=N`` sets ``test_mode`` to 1 together with the fall of
+``rst_n`` at the Nth reset event of the run, and back to 0 at the next
+reset event. The segment from that reset on runs in test mode, where
+``rst_n`` bypasses the reset synchronizers. A reset number beyond the run's
+resets fails the run.
 
 1.2 Input events
 ----------------
@@ -91,10 +98,15 @@ Report stream protocol       Once m_axis_tvalid is 1 it stays 1 until the
                              not change meanwhile.
 Input ready in reset         s_axis_tready is 0 within 0.1 ns of rst_n
                              falling, at every core edge while rst_n is low,
-                             and at the two core edges after it rises.
+                             and, outside test mode, at the two core edges
+                             after it rises.
+First transfer after reset   A beat offered as rst_n rises is accepted at
+                             the fourth core edge after it rises, or at the
+                             second in test mode, and at no other edge.
 Report valid in reset        m_axis_tvalid is 0 within 0.1 ns of rst_n
                              falling, at every tracker edge while rst_n is
-                             low, and at the two tracker edges after it rises.
+                             low, and, outside test mode, at the two tracker
+                             edges after it rises.
 Known outputs                s_axis_tready and m_axis_tvalid are 0 or 1 at
                              every edge after reset.
 Input back-pressure          Where a run sets a minimum, s_axis_tready was
@@ -104,6 +116,13 @@ Watchdog                     No handshake on either port for
                              6 x (3,072 / L + 1,500) core cycles, outside
                              idle, reset and held periods, fails the run, as
                              does a run past 2,000,000 core cycles.
+Throughput                   In the workload run without stalls, the span
+                             from the second report header to the last is at
+                             most 3,072 / L core cycles for each interval,
+                             plus 2 cycles for sampling in the tracker clock.
+Latency                      In the latency run without stalls,
+                             latency_cycles is at most 3,072 / L + 1,500,
+                             plus the same 2 cycles.
 Vector files                 Both files end with an end-of-list line, the
                              resets equal the boundaries, and the reports
                              after the last boundary equal the detections
@@ -132,6 +151,8 @@ Plusarg            Default Meaning
 +trk_stop=CYCLES   0       Stop trk_clk at every second reset, starting with
                            the second, until this many core cycles after
                            rst_n rises, so the tracker side stays in reset
++test_mode_reset=N 0       Run from the Nth reset event to the next in test
+                           mode (0: never)
 +gap=PERCENT       0       Chance of 1 to 8 extra idle cycles before a beat
 +backpressure=N    0       Minimum input back-pressure, in core cycles
 +watchdog=CYCLES   see 2   Cycles without a handshake before the run fails
@@ -141,13 +162,13 @@ Plusarg            Default Meaning
 
 The runs that change these defaults are set as follows.
 
-============= ====================================================
+============= ==========================================================
 Run           Defaults
-============= ====================================================
+============= ==========================================================
 stalls        +stall=30 +hold=11000 +backpressure=1000
-reset         +stall=50 +hold_reset=1 +trk_stop=4000
+reset         +stall=50 +hold_reset=1 +trk_stop=4000 +test_mode_reset=4
 backpressure  +stall=50 +gap=20 +backpressure=100
-============= ====================================================
+============= ==========================================================
 
 The 11,000-cycle hold exceeds the 10,400 core cycles (100 us) of the second
 stall case of the design review.
@@ -155,8 +176,8 @@ stall case of the design review.
 4. Figures
 ==========
 
-Two runs print figures for sign-off. They are printed only when the report
-port is not stalled.
+Two runs print figures for sign-off. They are printed, and held to the
+limits of section 2, only when the report port is not stalled.
 
 ================= ========== =================================================
 Figure            Run        Definition
@@ -222,7 +243,9 @@ Run                                     What it shows                           
                                         each followed by a beat in the first cycle
                                         after rst_n rises. Reports are held before
                                         every second reset, and trk_clk stops
-                                        across the others.
+                                        across the others. A fourth reset, during
+                                        a detection, starts a segment in test
+                                        mode with a grid load and two detections.
 +test=backpressure +seed=3              Random input gaps, a full queue and 50%        R2
                                         random report stalls.
 +test=stalls +seed=7 +stall=70          The stall run with other timing.               R2
@@ -241,9 +264,9 @@ four-state simulator instead. The logs are written to ``build/bench``.
 7. Results
 ==========
 
-All twelve runs pass on the RTL in Verilator and in the four-state
-simulator, at L = 3 and at L = 1. Together they take 4.3 s at L = 3 and
-10.5 s at L = 1 in Verilator. The figures are as follows.
+All twelve runs pass on the RTL in Verilator at L = 3 and at L = 1, and in
+the four-state simulator at L = 1. Together they take 4.6 s at L = 3 and
+8.4 s at L = 1 in Verilator. The figures are as follows.
 
 === ================= ======== ===================================================
 L   Figure            Value    Limit
@@ -257,3 +280,64 @@ L   Figure            Value    Limit
 A copy of ``workload.out`` with one bit changed in its twentieth beat fails
 at that beat, which shows that the comparison can fail. Gate-level runs
 have not been made yet.
+
+8. Mutants
+==========
+
+Sign-off's mutation check runs every bench run on each mutant of its draw.
+Four mutants of the draw survived an earlier version of the bench. Two are
+now caught, and two change no port behaviour. They are as follows.
+
+================================== ===========================================
+Mutant                             Outcome
+================================== ===========================================
+Core reset synchronizer ignores    Caught by the reset run. In its test-mode
+test_mode                          segment the first beat is accepted at the
+                                   fourth core edge instead of the second.
+Basis store write pointer held on  Caught by the throughput check. The store
+buffer 1                           becomes single-buffered, so the solver
+                                   waits for the lanes, and the workload takes
+                                   3,119 cycles a detection at L = 1.
+Bit 2 of the imaginary magnitude   No port behaviour changes (section 8.1).
+of solver row 0 taken from the
+inverted sign
+Solver loads cordic_odd without    No port behaviour changes (section 8.2).
+waiting for norm_ready
+================================== ===========================================
+
+8.1 Row 0 magnitude
+-------------------
+
+The mutant inverts bit 2 of the one's-complement magnitude of the imaginary
+part of every word written to solver row 0. Each use of the row's window
+shift follows the write of a word whose imaginary part is 0 (the pivot, or
+the zeroed column of a back-substitution pass). The mutant therefore always
+sets bit 2 of the row's OR register and never clears it, so the window shift
+becomes the larger of the true shift and -14. The two differ only when every
+word of row 0 lies between -4 and 3, where the true shift is -17 to -15.
+
+The window is then still an exact left shift of the words, by up to three
+bits less. Every quantity formed from it carries the shift in its exponent:
+the elimination and back-substitution factors, the Gram-Schmidt inner
+products, the reciprocal and root of the norm, and the output scale. Each
+product is the same number scaled by a power of two, its normalized mantissa
+is the same, and the update and output shifts move with it, so every row
+word and basis word is unchanged. A shift clamped at 31 drops only terms
+below half an LSB of the rounded result. The bit-accurate model with the
+mutant's change agrees. Over 4,000 random detections built to make row 0
+small (channels 0 to K - 1 silent or within a few LSB), the shift changed
+in 1,003 and the basis words were the same in every one. The lowest update
+shift among them was 9, so the clamp at 0, which the mutant could reach only
+from a shift below 3, was never near.
+
+8.2 Root exponent parity
+------------------------
+
+The mutant loads cordic_odd in every cycle of S_NORM_WAIT instead of only in
+the cycle with norm_ready. The CORDIC reads root_odd only in the first cycle
+of an operation, to form its starting x and y. A reciprocal overwrites both
+in its second cycle, and its result comes from the quotient digits alone. A
+square root starts only on the edge that leaves S_NORM_WAIT with norm_ready
+set, where both designs load the same value, and its first cycle falls in
+S_FACTOR or S_SCALE, where neither design changes cordic_odd. The extra loads
+therefore reach no register that an output depends on.

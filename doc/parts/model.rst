@@ -189,8 +189,9 @@ numeric      4,548  15      Zero and full-scale input, noiseless sources at K = 
                             plateau and two equal pairs on a slope
 settings     4,459  14      Threshold one below, at and one above a peak's d, K
                             and threshold changes between detections
-reset        11,728 15      Resets during a detection, a steering load and
-                            leaving reports, each followed at once by a beat
+reset        15,166 18      Resets during a detection, a steering load and
+                            leaving reports, each followed at once by a beat,
+                            and one reset in test mode
 backpressure 5,023  20      Idle gaps of 0 to 17 cycles between beats, settings
                             changes
 ============ ====== ======= =======================================================
