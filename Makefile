@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : Kittery-DOA build
+# ============================================================================
+
+BUILD   := build
+THREADS := 6
+export THREADS
+
+include tools/tools.mk
+
+.PHONY: all flow synth layout pictures clock eco reports early check FORCE
+all: flow
+
+# ============================================================================
+# Flow: synthesis, floorplan, scan, placement and global route
+# ============================================================================
+# Each stage depends on a stamp of its inputs' content, so a stage is redone
+# when its inputs change and not for a new file date alone.
+
+RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
+SDC        := $(sort $(wildcard constraints/*.sdc))
+FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
+STAMP      := scripts/content_stamp.sh
+SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+REVISIONS  := kittery_doa kittery_doa_r2
+SYNTH_DIR  := $(BUILD)/kittery_doa
+
+flow: layout reports pictures
+
+# Synthesis, one netlist for both revisions
+synth: $(SYNTH_DIR)/1_synth.v
+
+$(SYNTH_DIR)/synth.stamp: $(RTL) $(SDC) tools/synth.tcl FORCE
+	@$(STAMP) $@ $(RTL) $(SDC) tools/synth.tcl
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.stamp
+	ls rtl/*.v > $(SYNTH_DIR)/files.f
+	KITTERY_SCAN_FREE=1 $(SYNTHESIZE) kittery_doa $@ $(SYNTH_DIR) $(SYNTH_DIR)/files.f rtl \
+	    constraints/kittery_doa_func.sdc $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
+	tclsh scripts/unit_cells.tcl $@ > $(SYNTH_DIR)/unit_cells.txt
+
+# Layout stages of one revision: $(1) is the revision
+define layout_stages
+$(BUILD)/$(1)/views.stamp: FORCE
+	@mkdir -p $(BUILD)/$(1)/views
+	@$(STAMP) $$@ $(foreach sram,$(SRAMS),$(SRAM_LIB)/$(sram)_TT_1p8V_25C.lib)
+
+# Run-time SRAM views without the 0.04 ns pin slew limit, one named per corner
+$(BUILD)/$(1)/views/done: $(BUILD)/$(1)/views.stamp
+	for sram in $(SRAMS); do for corner in slow fast; do \
+	    sed -e '/max_transition *: *0.04 *;/d' -e "s/^library *(.*)/library ($$$${sram}_$$$${corner})/" \
+	        $(SRAM_LIB)/$$$${sram}_TT_1p8V_25C.lib > $(BUILD)/$(1)/views/$$$${sram}_$$$${corner}.lib; \
+	done; done
+	touch $$@
+
+$(BUILD)/$(1)/floorplan.stamp: $(SYNTH_DIR)/1_synth.v $(BUILD)/$(1)/views/done FORCE
+	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(FLOW_LIB) $(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call stage,$(1),floorplan)
+
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb
+	$$(call stage,$(1),scan)
+
+$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan.odb
+	$$(call stage,$(1),global_place)
+
+$(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_global_place.odb
+	$$(call stage,$(1),stitch)
+
+$(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_stitch.odb
+	$$(call stage,$(1),detail_place)
+
+$(BUILD)/$(1)/7_global_route.odb: $(BUILD)/$(1)/6_detail_place.odb
+	$$(call stage,$(1),global_route)
+
+$(BUILD)/$(1)/8_clock.odb: $(BUILD)/$(1)/6_detail_place.odb $(BUILD)/$(1)/views/done flow/kittery_doa/clock.tcl
+	$$(call stage,$(1),clock)
+
+# Timing ECO on the routed database, with sign-off's parasitics
+$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb flow/kittery_doa/eco.tcl
+	ECO_SPEF_DIR=$(BUILD)/signoff/$(1)/parasitics $$(call stage,$(1),eco)
+
+$(BUILD)/$(1)/utilization.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/utilization.tcl scripts/regions.tcl
+	$$(call layout_script,$(1),6_detail_place,utilization,$$@)
+
+$(BUILD)/$(1)/track_budget.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/track_budget.tcl scripts/regions.tcl
+	$$(call layout_script,$(1),6_detail_place,track_budget,$$@)
+
+$(BUILD)/$(1)/timing_%.txt: $(BUILD)/$(1)/6_detail_place.odb constraints/kittery_doa_%.sdc
+	BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_STAGE=6_detail_place REPORT_SDC=constraints/kittery_doa_$$*.sdc \
+	    $(LAYOUT) flow/lib/report_mode.tcl > $$@ 2>&1
+
+$(BUILD)/$(1)/placement.png: $(BUILD)/$(1)/6_detail_place.odb
+	$$(call picture,$(1),6_detail_place,placement,$$@)
+
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/7_global_route.odb
+	$$(call picture,$(1),7_global_route,routing,$$@)
+
+runs/$(1)_%.png: $(BUILD)/$(1)/%.png
+	cp $$< $$@
+endef
+
+# One layout stage: revision, stage name
+stage = BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/1_synth.v KITTERY_SCAN_FREE=1 \
+    $(LAYOUT) flow/lib/stage_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1
+
+# One of the project's layout scripts on a stage's DEF: revision, stage, script
+layout_script = rm -f $(4); BLOCK_DIR=flow/$(1) LAYOUT_DEF=$(BUILD)/$(1)/$(2).def REPORT=$(4) \
+    $(LAYOUT) scripts/$(3).tcl > $(BUILD)/$(1)/$(3).log 2>&1
+
+# One picture: revision, stage, heat map, picture file
+picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3) PICTURE_FILE=$(abspath $(4)) \
+    $(PICTURE) flow/lib/picture.tcl > $(BUILD)/$(1)/picture_$(3).log 2>&1
+
+$(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
+
+layout: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/7_global_route.odb)
+
+pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png)
+
+clock: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/8_clock.odb)
+
+eco: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/final_eco.odb)
+
+reports: $(foreach revision,$(REVISIONS),$(foreach report,utilization track_budget timing_func timing_shift,$(BUILD)/$(revision)/$(report).txt))
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Placed design against the floorplan and scan targets, and the pin moves
+# from revision 1 to revision 2
+check: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
+	BLOCK_DIR=flow/kittery_doa LAYOUT_DEF=$(BUILD)/kittery_doa/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
+	BLOCK_DIR=flow/kittery_doa_r2 LAYOUT_DEF=$(BUILD)/kittery_doa_r2/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
+	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/6_detail_place.def $(BUILD)/kittery_doa_r2/6_detail_place.def
+
+# Constraints and taps before routing, in every mode of both configurations
+early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
+	$(SIGNOFF) signoff/kittery_doa.toml --early $(BUILD)/kittery_doa/6_detail_place.def
+	$(SIGNOFF) signoff/kittery_doa_r2.toml --early $(BUILD)/kittery_doa_r2/6_detail_place.def
+
+FORCE:

@@ -1,0 +1,272 @@
+=============================
+Kittery-DOA floorplan
+=============================
+
+Kittery-DOA is a 4:1 block with its ten SRAMs in two rows along the long
+edges and the logic in the band between them and in a bay at the north-east
+corner. Revision 2 is the same netlist in an outline less a full-length strip
+off the north edge. The floorplan is built by ``flow/lib/stage_floorplan.tcl``
+from the settings in ``flow/kittery_doa/setup.tcl`` and the macro and pin plan
+in ``flow/kittery_doa/floorplan.tcl``; revision 2 changes only what
+``flow/kittery_doa_r2/`` overrides. The figures below are those of the
+netlist synthesized with one scan lane (88,040 cells).
+
+1. Outline
+==========
+
+1.1 Derivation
+--------------
+
+Utilization is the standard-cell area (cells, buffers, clock tree and taps;
+no fill or decap) over the free area, which is the core less the macros and
+every area kept out of placement around them (halos, channels and edge
+strips). The die is sized before placement, so the placed cell area is
+estimated from the synthesized netlist:
+
+  A_placed = (A_synth + A_scan) x (1 + g)
+
+A_scan is the area that the scan swap adds, counted flop by flop from the
+scan twins. The growth g covers port buffers, design and timing repair, the
+clock tree and hold buffers. The first placement of the full netlist grew by
+22.5% over A_synth + A_scan, so g is 0.25, which leaves about 2.5 points for
+the tree and hold repair. A_taps counts one tap cell (1.25 um2) for every
+28 um of row, the pattern of taps every 14 um in alternate rows.
+
+The height H is found by bisection so that (A_placed + A_taps) / A_free
+equals 0.52, with the width W = 4H and A_free(W, H) computed from the macro
+plan at that size. H is then rounded up to whole rows (2.72 um) and W to whole sites
+(0.46 um). The core is inset by 12 sites (5.52 um) on the west and east and by
+two rows (5.44 um) on the south and north.
+
+The sizing gives the following figures.
+
+====================================== ================ ================
+Quantity                               Revision 1       Revision 2
+====================================== ================ ================
+Synthesized cells (A_synth)            994,008 um2      same netlist
+Scan growth (A_scan)                   131,389 um2      same netlist
+Estimated placed cells (A_placed)      1,406,746 um2    same netlist
+Die                                    4808.84 x        4808.84 x
+                                       1202.24 um       1147.84 um
+Aspect                                 3.9999           4.1895
+Macros (ten SRAMs)                     2,657,733 um2    2,657,733 um2
+Free area (placement rows)             2,780,788 um2    2,519,788 um2
+Taps                                   46,961 um2       42,620 um2
+Utilization, estimated                 52.3%            57.5%
+Utilization, measured after placement  51.8%            55.7%
+====================================== ================ ================
+
+The estimate lies above 52% because the rows, cut to whole sites around the
+keep-outs, cover a little less than the continuous free area of the sizing.
+The measured figure comes before the clock tree and hold repair, which add
+the rest of g.
+
+1.2 Revision 2
+--------------
+
+Revision 2 cedes a strip of depth d off the north edge. d is 9% of revision
+1's free area over the die width, rounded up to whole rows:
+0.09 x 2,780,788 um2 / 4808.84 um = 52.0 um, which is 20 rows, 54.40 um.
+Utilization rises from 52.3% to 57.5% by the estimate.
+
+1.3 Fallbacks
+-------------
+
+The south row holds six 512x32 banks (683.1 um each) with five channels,
+an end strip of 10 um at the east edge and an input gap of at least 80 um at
+the south-west corner for the input stream pins. With 40 um channels this
+needs a die 4388.6 um wide, and with 30 um channels 4338.6 um. The script
+takes the first channel width that fits; below 4338.6 um it stops and names
+the next step of the plan (input pins into the first channel, then
+``u_st_5`` to the east end of the north row), which is not scripted. The
+present die is 4808.84 um wide, so the channels are 40 um and ``u_st_0``
+stands 500.2 um from the west edge.
+
+2. Macro rows
+=============
+
+Port 0 of every SRAM (data and address on the macro's bottom edge, address,
+controls and clock on its west edge) faces the band. The south row is
+mirrored (MX) and packed against the east end, west to east ``u_st_0`` to
+``u_st_5``. The north row is unmirrored (R0) and starts at the west end,
+west to east ``u_sq_0``, ``u_sq_1``, ``u_cov_re``, ``u_cov_im``.
+
+Each row stands inside its die edge by a routing-only strip, which reaches
+the port-1 tie-offs on the macros' outer edges. The strip is at least 10 um,
+and the macro's top edge is then set 0.8 um above a multiple of 6.9 um, the
+global router's cell size, where SRAM pins on sky130 have routed clean. This
+gives a south strip of 12.06 um (top edges at 62 x 6.9 + 0.8 = 428.60 um)
+and a north strip of 14.64 um (top edges at 172 x 6.9 + 0.8 = 1187.60 um in
+revision 1). Revision 2 moves the north row south by d unchanged, so its tops
+lie at 1133.20 um, off that grid.
+
+The macros are placed as follows.
+
+========== ================================== ====== ========= ============= =============
+Instance   Macro                              Orient x (um)    y rev. 1 (um) y rev. 2 (um)
+========== ================================== ====== ========= ============= =============
+u_st_0     sky130_sram_2kbyte_1rw1r_32x512_8  MX     500.24    12.06         12.06
+u_st_1     sky130_sram_2kbyte_1rw1r_32x512_8  MX     1223.34   12.06         12.06
+u_st_2     sky130_sram_2kbyte_1rw1r_32x512_8  MX     1946.44   12.06         12.06
+u_st_3     sky130_sram_2kbyte_1rw1r_32x512_8  MX     2669.54   12.06         12.06
+u_st_4     sky130_sram_2kbyte_1rw1r_32x512_8  MX     3392.64   12.06         12.06
+u_st_5     sky130_sram_2kbyte_1rw1r_32x512_8  MX     4115.74   12.06         12.06
+u_sq_0     sky130_sram_2kbyte_1rw1r_32x512_8  R0     10.00     771.06        716.66
+u_sq_1     sky130_sram_2kbyte_1rw1r_32x512_8  R0     733.10    771.06        716.66
+u_cov_re   sky130_sram_1kbyte_1rw1r_32x256_8  R0     1456.20   790.10        735.70
+u_cov_im   sky130_sram_1kbyte_1rw1r_32x256_8  R0     1975.98   790.10        735.70
+========== ================================== ====== ========= ============= =============
+
+Every macro has a keep-out that holds the macro, its edge strip to the die
+edge, a 10 um halo on the band face and half of each 40 um channel; the outer
+ends of the rows keep a 10 um strip and the inner ends (``u_st_0`` west,
+``u_cov_im`` east) a 10 um halo. The keep-outs are hard placement blockages,
+and the placement rows under them are removed, so no cell and no tap lands
+there and the free area is exactly the area of the rows.
+
+3. Regions
+==========
+
+The macro rows divide the die into the following regions.
+
+=========== ============================================ ==========================
+Region      Extent (revision 1)                          Contents
+=========== ============================================ ==========================
+Band        y 438.6 to 761.1 um, full width              Accumulator, solver, bank
+                                                         capture, scan crossbar
+Bay         x 2465.8 um to the east edge, y 761.1 um     Basis store, lanes, peak
+            to the north edge                            unit, report port
+Input gap   x 0 to 490.2 um, y up to 438.6 um            Parser, queue
+Pockets     Under the 256x32 macros, 19 um high          Accumulator overflow
+=========== ============================================ ==========================
+
+The band is 322.5 um high in revision 1 and 268.1 um in revision 2. The bay
+keeps its height in revision 2, since the north row and the north edge move
+together.
+
+Two unit regions guide the placer. The peak unit and the report port are
+held to a box 900 um wide and 330 um deep at the bay's north edge, centred
+under the report pins; left free, the placer drew them west to the clock and
+reset pins, 3.5 mm from the lanes that feed them. The core reset
+synchronizer and the test bypass that it drives are held to a 40 um box
+midway along the band, so that the release reaches both die ends within a
+cycle. The tracker reset synchronizer is left to the placer, which keeps it
+within the crossing bound from rst_n; its release has a whole tracker period
+to reach the report port. Other cells may share both boxes.
+
+4. Pins
+=======
+
+Pins stand on routing tracks, one every 2.76 um, in bus order, as follows.
+
+=================================== ====== ===== ===========================================
+Pins                                Edge   Layer Place
+=================================== ====== ===== ===========================================
+s_axis_tdata, tuser, tlast, tvalid, South  met2  Centred in the input gap west of ``u_st_0``
+tready (36)
+m_axis_tdata, tlast, tvalid,        North  met2  Centred over the bay, under which the report
+tready (67)                                      port sits
+clk, trk_clk, rst_n, scan_en,       West   met3  From the band's south side upwards, below
+test_mode, scan_in, scan_out (21)                half the height of either revision
+=================================== ====== ===== ===========================================
+
+Revision 2 places the same pins from revision 1's plan: south and west pins
+keep their coordinates, and north pins keep x and order and move south by d.
+``scripts/compare_pins.tcl`` compares both layouts and fails on any other
+move.
+
+5. Power grid
+=============
+
+The grid has met1 rails under the rows, met4 straps upright and met5 straps
+across the whole die. Signals use met1 to met4 only, so met5 carries nothing
+but the grid. The straps are as follows.
+
+======= =========== ========= ========= =========== ===============================
+Layer   Direction   Width     Pitch     Offset      Joined to
+======= =========== ========= ========= =========== ===============================
+met1    Horizontal  0.48 um   2.72 um   Rows        met4, at every crossing
+met4    Vertical    1.60 um   27.14 um  13.57 um    met1 and met5
+met5    Horizontal  3.20 um   27.20 um  13.60 um    met4 and the SRAM rings
+======= =========== ========= ========= =========== ===============================
+
+Each strap pitch holds one VDD and one VSS strap. The met4 straps stop at
+the macro keep-outs; the met5 straps cross the macros and join each SRAM's
+met4 supply rings (``vccd1``, ``vssd1``) by via4 wherever they cross them.
+The met5 straps are the block's supply pins (43 VDD and 44 VSS in revision
+1, 41 and 42 in revision 2). They are fed at their west and east ends, as the
+slot between the radar DSP and the tracker allows; the sign-off
+configuration lists those feed points, which ``scripts/power_sources.tcl``
+writes from the floorplan. Static IR drop has not been analysed yet.
+
+6. Clocking and scan
+====================
+
+Both clock pins stand on the west edge. The trees are built by the clock
+stage (``flow/kittery_doa/clock.tcl``) from clkbuf_4, clkbuf_8 and clkbuf_16
+cells, with the skew held under 0.15 ns, because registers on port paths
+must lie within 2% of the period of the mean arrival (0.19 ns on clk). Port
+delays count from the mean clock arrival, so the constraints are read again
+once the tree is built.
+
+Every flop becomes its scan twin after the floorplan, with SCE on
+``scan_en``. After global placement the flops are stitched into eight chains
+through 60 um columns of the die, up one column and down the next. The 88
+trk_clk flops form one run inside the chain that passes nearest to them,
+with a lockup latch (dlxtn_1, open while the launching clock is low) at
+each change of clock, so every chain starts and ends on a clk flop. No chain
+ends on a synchronizer's first stage. The chains are 2625 or 2626 flops
+long.
+
+7. Track budget
+===============
+
+Nets that run east-west must cross the band, since the macros block met1 to
+met4 and met5 carries the grid alone. ``scripts/track_budget.tcl`` counts,
+at a cut through the middle of each steering bank, the nets whose pins lie
+on both sides, and compares them with the band's met3 tracks (0.68 um
+pitch). met1 (0.34 um pitch) adds capacity that the cells partly use.
+
+The placed design gives the following counts.
+
+========= ========== ================ ================ ================ ================
+Cut       x (um)     Nets, rev. 1     Share of 474     Nets, rev. 2     Share of 394
+                                      met3 tracks                       met3 tracks
+========= ========== ================ ================ ================ ================
+u_st_0    841.8      803              169%             678              172%
+u_st_1    1564.9     904              191%             914              232%
+u_st_2    2288.0     864              182%             790              201%
+u_st_3    3011.1     1332             281%             1196             304%
+u_st_4    3734.2     891              188%             869              221%
+u_st_5    4457.3     559              118%             661              168%
+========= ========== ================ ================ ================ ================
+
+The plan's budget counted only the buses along the band (about 170 tracks).
+The counts above also hold the nets of the units that lie across a cut:
+the solver (47,000 cells, against 18,000 planned) spreads along the band
+from about 0.9 mm to 3.4 mm, and the cut at ``u_st_3`` passes through it and
+the scan crossbar. Global routing finds room on met1 to met4 together, with
+no gcell edge short of tracks, but the band under the north row is where the
+global router's margins are used up (section 8 and the run records).
+
+8. Utilization by region
+========================
+
+``scripts/utilization.tcl`` measures the placed design by region, as
+follows (after detailed placement, before the clock tree).
+
+=========== ============= ============= ============= =============
+Region      Rows, rev. 1  Use, rev. 1   Rows, rev. 2  Use, rev. 2
+=========== ============= ============= ============= =============
+Total       2,780,788 um2 51.8%         2,519,788 um2 55.7%
+Band        1,535,180 um2 51.0%         1,274,179 um2 55.6%
+Bay         1,018,443 um2 51.9%         1,018,443 um2 55.1%
+Input gap   209,814 um2   58.9%         209,814 um2   60.7%
+Pockets     17,352 um2    31.5%         17,352 um2    35.1%
+=========== ============= ============= ============= =============
+
+The placer spreads cells to an even density of at most 0.55 with room for
+routes where global routes crowd, so the regions differ little. The global
+router's congestion report shows where routing crowds (``runs/``); in both
+revisions it is the band under ``u_sq_1``, ``u_cov_re`` and ``u_cov_im``,
+where the solver lies.

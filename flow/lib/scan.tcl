@@ -1,0 +1,210 @@
+# ============================================================================
+# scan.tcl : scan flop swap and chain stitching
+# ============================================================================
+
+# Scan twin of each flop kind, same drive strength; the twin keeps every pin
+# and adds SCD (scan data) and SCE (scan enable).
+set scan_kinds {
+    dfxtp sdfxtp  dfrtp sdfrtp  dfstp sdfstp  dfrtn sdfrtn
+    dfxbp sdfxbp  dfrbp sdfrbp  dfsbp sdfsbp  dfbbp sdfbbp  dfbbn sdfbbn
+    edfxtp sedfxtp  edfxbp sedfxbp
+}
+
+proc scan_twin {master} {
+    global scan_kinds
+    if {![regexp {^sky130_fd_sc_hd__([a-z]+)_([0-9]+)$} $master -> kind size]} {
+        return ""
+    }
+    if {![dict exists $scan_kinds $kind]} {
+        return ""
+    }
+    return sky130_fd_sc_hd__[dict get $scan_kinds $kind]_$size
+}
+
+# Every flop becomes its scan twin under the same name and region, with SCE
+# on scan_en. SCD takes the flop's own output until the chains are stitched
+# after placement. The twin has more pins, so the instance is made anew,
+# before placement.
+proc swap_scan_flops {enable_port} {
+    set db [ord::get_db]
+    set block [block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        set name [$inst getName]
+        set group [$inst getGroup]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        foreach {pin net} $pins {
+            [$inst findITerm $pin] connect $net
+        }
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
+        [$inst findITerm SCE] connect $enable
+        [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+        incr count
+    }
+    global_connect
+    return $count
+}
+
+# Clock port that a register pin reaches back through buffers and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set source ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set inst [$pin getInst]
+                set source [$inst findITerm CLK]
+                if {$source eq "NULL"} {
+                    set source [$inst findITerm A]
+                }
+            }
+        }
+        if {$source eq "" || $source eq "NULL"} {
+            return ""
+        }
+        set net [$source getNet]
+    }
+    return ""
+}
+
+# Flops of one clock in serpentine order: columns of the given width, up the
+# even columns and down the odd ones
+proc serpentine {flops column} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set index [expr {int($x / $column)}]
+        set key [expr {$index % 2 ? -$y : $y}]
+        lappend keyed [list $index $key $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+# Output net of a pin, made if the pin has none
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] [$inst getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Lockup latch from one clock to the next: transparent while the launching
+# clock is low, so the receiving flop sees the data half a cycle later.
+proc lockup_latch {name from_flop} {
+    set latch [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1] $name]
+    $latch setLocation {*}[$from_flop getLocation]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect [output_net $from_flop Q]
+    [$latch findITerm GATE_N] connect [[$from_flop findITerm CLK] getNet]
+    return $latch
+}
+
+# Stitch the scan flops into chains of equal length by location. Chains start
+# and end on the main clock; the other clock's flops form one run inside the
+# chain nearest to them, between two lockup latches. No chain ends on the
+# first stage of a synchronizer.
+proc stitch_chains {chains main_clock column} {
+    set block [block]
+    set main {}
+    set other {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[clock_root [$inst findITerm CLK]] eq $main_clock} {
+            lappend main $inst
+        } else {
+            lappend other $inst
+        }
+    }
+    set main [serpentine $main [dbu $column]]
+    set other [serpentine $other [dbu $column]]
+    set total [expr {[llength $main] + [llength $other]}]
+    set bounds {}
+    for {set chain 0} {$chain <= $chains} {incr chain} {
+        lappend bounds [expr {round($chain * double($total) / $chains)}]
+    }
+
+    # The other clock's run goes where the main order passes nearest to its
+    # middle, but wholly inside one chain.
+    set place 0
+    if {[llength $other]} {
+        lassign [[lindex $other [expr {[llength $other] / 2}]] getLocation] cx cy
+        set best ""
+        for {set index 1} {$index < [llength $main]} {incr index} {
+            set inside 0
+            foreach low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
+                if {$index > $low + 1 && $index + [llength $other] < $high - 1} { set inside 1 }
+            }
+            if {!$inside} continue
+            lassign [[lindex $main $index] getLocation] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set place $index
+            }
+        }
+    }
+    set order [concat [lrange $main 0 $place-1] $other [lrange $main $place end]]
+
+    set latches 0
+    set lengths {}
+    set chain 0
+    foreach low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
+        set flops [lrange $order $low $high-1]
+        set tail [lindex $flops end]
+        if {[string match *stage1* [$tail getName]]} {
+            set flops [lreplace $flops end-1 end $tail [lindex $flops end-1]]
+        }
+        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        set previous_clock $main_clock
+        set last ""
+        foreach inst $flops {
+            set clock [clock_root [$inst findITerm CLK]]
+            if {$last ne "" && $clock ne $previous_clock} {
+                set latch [lockup_latch lockup_${chain}_$latches $last]
+                set previous [output_net $latch Q]
+                incr latches
+            }
+            set scan_data [$inst findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $previous
+            set previous [output_net $inst Q]
+            set previous_clock $clock
+            set last $inst
+        }
+
+        # The chain's last output drives its scan output port in place of the
+        # tie cell that held it low.
+        set port [$block findBTerm scan_out\[$chain\]]
+        set tied [$port getNet]
+        foreach pin [$tied getITerms] {
+            set tie [$pin getInst]
+            $pin disconnect
+            if {[[$tie findITerm HI] getNet] eq "NULL" && [[$tie findITerm LO] getNet] eq "NULL"} {
+                odb::dbInst_destroy $tie
+            }
+        }
+        $port connect $previous
+        odb::dbNet_destroy $tied
+        lappend lengths [llength $flops]
+        incr chain
+    }
+    puts "stitch: [llength $main] $main_clock flops, [llength $other] others, $latches lockup latches, chain lengths $lengths"
+}

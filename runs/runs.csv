@@ -1,0 +1,14 @@
+run,revision,netlist,stage,constraints,setup_wns_ns,setup_tns_ns,hold_ns,overflow_tracks,over_adjusted_tracks,drc,cell_area_um2,record
+r01,kittery_doa,lanes 3 (122646 cells),global route,flow,-1.610,,-0.011,0,18221,not routed,,r01_first_synthesis.rst
+r02,kittery_doa,lanes 3 (122646 cells),global route,flow,-0.748,-139.600,0.049,0,15078,not routed,1876253,r02_unit_regions.rst
+r02,kittery_doa_r2,lanes 3 (122646 cells),global route,flow,-2.156,,0.078,0,26855,not routed,1816610,r02_unit_regions.rst
+r03,kittery_doa,lanes 1 (87877 cells),global route,flow,-0.874,,0.079,0,21876,not routed,1390724,r02_unit_regions.rst
+r03,kittery_doa_r2,lanes 1 (87877 cells),global route,flow,-1.923,,0.078,0,,not routed,1397115,r02_unit_regions.rst
+r04,kittery_doa,lanes 1 (87877 cells),global route,flow,-1.318,-275.204,0.077,0,26018,not routed,1427011,r07_synthesis_effort.rst
+r04,kittery_doa_r2,lanes 1 (87877 cells),global route,flow,-4.876,-488.354,0.080,0,36998,not routed,1419480,r07_synthesis_effort.rst
+r05,kittery_doa,lanes 1 high effort (88040 cells),detailed placement,func,0.171,0.000,0.075,,,not routed,1440107,r04_placed_design.rst
+r05,kittery_doa_r2,lanes 1 high effort (88040 cells),detailed placement,func,0.072,0.000,0.155,,,not routed,1403396,r04_placed_design.rst
+r05,kittery_doa,lanes 1 high effort (88040 cells),global route,flow,-1.158,-34.953,0.077,0,17323,not routed,1440107,r04_placed_design.rst
+r05,kittery_doa_r2,lanes 1 high effort (88040 cells),global route,flow,-2.065,-205.440,0.149,0,37511,not routed,1403396,r04_placed_design.rst
+r05,kittery_doa,lanes 1 high effort (88040 cells),clock tree,flow,-3.741,-7.481,0.061,,,not routed,,r04_placed_design.rst
+r05,kittery_doa_r2,lanes 1 high effort (88040 cells),clock tree,flow,-4.314,-8.627,0.058,,,not routed,,r04_placed_design.rst
