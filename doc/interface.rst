@@ -200,9 +200,9 @@ d(t - 1), d(t) and d(t + 1), where t is the lowest angle of the run.
 5. Reset
 ========
 
-rst_n resets both clock domains. Its assertion acts at once in each domain;
-its release is synchronized to each clock separately, two cycles of that
-clock after rst_n rises. While the core domain is in reset, s_axis_tready is
+rst_n resets both clock domains. Its assertion acts at once in each domain.
+Its release is synchronized to clk first, two clk cycles after rst_n rises,
+and then to trk_clk, two trk_clk cycles after the core domain's release. While the core domain is in reset, s_axis_tready is
 0. While the tracker domain is in reset, m_axis_tvalid is 0. A reset discards
 every packet, detection and report in flight, the grid-valid bit, the
 settings and the drop count. The contents of the steering banks are kept,

@@ -126,7 +126,6 @@ module kittery_accum (
             // Request register
             if (load_request) begin
                 acc_rd_en   <= 1'b1;
-                acc_rd_addr <= {slot, offset};
                 step        <= step + 2'd1;
                 if (step == 2'd3) begin
                     element <= element + 7'd1;
@@ -166,8 +165,10 @@ module kittery_accum (
     end
 
     always @(posedge clk) begin
-        if (load_request)
+        if (load_request) begin
+            acc_rd_addr <= {slot, offset};
             request_tag <= {work_half, element, row_index == column_index, step};
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -44,9 +44,12 @@ module kittery_doa (
         .rst_out_n (rst_core_n)
     );
 
+    // The tracker's synchronizer follows the core's, so the reset crossing
+    // starts at a core register rather than at the port, whose budget counts
+    // from the core clock's arrival.
     kittery_reset_sync u_rst_trk (
         .clk       (trk_clk),
-        .rst_in_n  (rst_n),
+        .rst_in_n  (rst_core_n),
         .test_mode (test_mode),
         .rst_out_n (rst_trk_n)
     );
