@@ -164,3 +164,140 @@ u_st_0..u_st_5 sky130_sram_2kbyte_1rw1r_32x512_8          Steering banks
 
 Steering word (t, m) lives in bank (t + m) mod 6 at address 2t + (m >= 6),
 with I in bits [23:12] and Q in bits [11:0].
+
+4. Unit chapters
+================
+
+Each unit's function, formats, schedule and verification are given in its
+own chapter of the specification:
+
+- Kittery-DOA parser, snapshot queue and accumulator
+- Kittery-DOA solver
+- Kittery-DOA basis store and scan lanes
+- Kittery-DOA peak unit and report port
+- Kittery-DOA reference model (the bit-accurate model, the floating-point
+  reference and the accuracy study)
+- Kittery-DOA top-level testbench
+- Kittery-DOA floorplan
+
+5. Arithmetic
+=============
+
+The formats along the data path are as follows. Each is bit-exact in the
+reference model, and the accuracy study of the reference model chapter
+(section 4) justifies them against the floating-point reference.
+
+=================== ============================ ==============================
+Quantity            Format                       Note
+=================== ============================ ==============================
+Sample x            16-bit I and Q               As received
+Covariance word     32-bit, floor(R / 16)        Real and imaginary SRAMs
+Solver rows         18-bit windows with a shift  Block exponent from the
+                                                 largest diagonal
+Loading             trace(G^H G) / 1024          Pivot floor twice the loading
+Basis W             16-bit parts, value / 2^14   Saturated; columns k >= K zero
+Steering a          12-bit I and Q, value / 2^11 As loaded
+Projection s_k      20-bit parts, value / 2^16   Rounded half up
+d                   36-bit signed, units 2^-22   Clamped to at least 1
+Refined angle       8.8 unsigned                 Grid angle and fraction
+Spectrum            floor(2^32 / d)              Saturated to 2^32 - 1
+=================== ============================ ==============================
+
+The accuracy target is a refined angle within 0.1 grid steps of the
+floating-point reference, at the same peaks, at an SNR of 10 dB or more, for
+one source and for two sources 8 or more steps apart. The chain meets it
+except for one case in 126 at 8 steps apart (0.103 steps), which the
+solver's words cause.
+
+6. Budgets
+==========
+
+6.1 Throughput and latency
+--------------------------
+
+The lanes set the rate: 3,072 lane-cycles per detection, one detection per
+3,072 / L core cycles. The accumulator, solver and peak unit each finish a
+detection within that interval. Latency is counted in core cycles from the
+handshake of a detection's last sample to the handshake of its report's last
+beat, with an idle block and m_axis_tready at 1. Its parts at L = 1 and
+K = 4 are as follows.
+
+===================================== ========== ==========
+Step                                  Plan       Design
+===================================== ========== ==========
+Parser and queue                      4          about 5
+Accumulator to cov_ready              330        322
+Solver, cov_ready to commit (K = 4)   750        700
+Lane fill and drain                   30         about 55
+Scan                                  3,072 / L  3,072
+Peak unit                             140        up to 136
+Report FIFO and port                  30         about 20
+===================================== ========== ==========
+
+The design column comes from the unit testbenches (accumulator, solver,
+scan and peak), whose chapters give the runs. The top-level testbench's
+latency run measures 4,307 cycles at L = 1 against the limit of
+3,072 + 1,500 = 4,572, and its workload run 3,072 cycles a detection in
+steady state.
+
+6.2 Cells
+---------
+
+L is set after the first synthesis to come nearest the planned 93,000
+placed cells. The first synthesis at L = 3 gave 122,646 cells, because the
+solver came to about 50,000 cells against its estimate of 18,000: it keeps
+its rows as 18-bit windows with a shift, which costs alignment shifters in
+each of its four multiply lanes, for about a sixth of the spectrum error of
+plain fixed-point factors. L = 1 gives 88,040 synthesized cells; L = 2 would
+give about 103,000. The synthesized cells per unit at L = 1 are as follows.
+
+========================== ========== ==========
+Unit                       Plan       Synthesis
+========================== ========== ==========
+Parser                     3,000      478
+Queue                      --         548
+Accumulator                10,000     9,272
+Solver                     18,000     46,976
+Basis store                5,000      5,845
+Steering capture, crossbar 3,000      754
+Each lane                  16,500     15,034
+Peak unit                  4,000      6,004
+Report                     2,000      2,081
+========================== ========== ==========
+
+7. Clocks, reset, modes and test
+================================
+
+``clk`` runs everything except the read side of the report FIFO and the
+report port, which run on ``trk_clk``. The only crossings are the report
+FIFO (Gray pointers through two-stage synchronizers, words qualified by
+them) and the reset into ``trk_clk``.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in ``clk``. The ``trk_clk`` synchronizer is reset by the core
+synchronizer's output, so the tracker domain is released two ``trk_clk``
+cycles after the core domain. ``test_mode`` bypasses both synchronizers, so
+the tester drives reset directly. In the shift mode ``rst_n`` is held
+inactive.
+
+Each unit gates its datapath clock with a ``sky130_fd_sc_hd__sdlclkp``
+cell (``kittery_clock_gate``), whose test enable is ``scan_en``, so every
+register shifts while ``scan_en`` is 1.
+
+Full scan uses eight chains, stitched by placement after global placement,
+with lengths within 2% of each other, a lockup latch wherever a chain passes
+between the clocks, and no chain ending on a synchronizer's first stage. The
+scan ports are declared in the RTL, with ``scan_out`` tied low there. The
+sign-off modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
+``shift`` (both at 1, both clocks at 40 ns from the tester). The flow's
+repairs see ``scan_en`` free, so the shift paths are repaired too.
+
+8. Floorplan
+============
+
+The outline is a 4:1 rectangle sized for 52% utilization, with the six
+steering banks in the south row, the queue and covariance SRAMs in the north
+row, and the logic in the band between the rows and in the north-east bay.
+Revision 2 cedes a full-length strip off the north edge. The derivation of
+the outline, the macro rows, regions, pins, power grid, clocking and the
+track budget across the band are given in the floorplan chapter.

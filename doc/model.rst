@@ -122,44 +122,40 @@ chain that of the whole chain.
 =========== ======== ======== ===== ====== ====== ====== ======
 Sources     Spacing  Resolved Same  Grid   Basis  Chain  Misses
 =========== ======== ======== ===== ====== ====== ====== ======
-One                  560      560   0.0027 0.0041 0.0296 0
+One                  560      560   0.0027 0.0041 0.0063 0
 Two         4        0        0
-Two         6        12       11    0.0144 0.0228 0.3958 6
-Two         8        126      122   0.0270 0.1510 0.4878 65
-Two         12       439      439   0.0284 0.0295 0.2256 34
-Two         16       476      476   0.0094 0.0167 0.1004 1
-Two         24       480      480   0.0038 0.0089 0.0400 0
+Two         6        12       12    0.0144 0.0460 0.0421 0
+Two         8        126      126   0.0270 0.1510 0.1026 1
+Two         12       439      439   0.0284 0.0295 0.0329 0
+Two         16       476      476   0.0094 0.0167 0.0162 0
+Two         24       480      480   0.0038 0.0089 0.0090 0
 =========== ======== ======== ===== ====== ====== ====== ======
 
-One source meets the target with a margin of three. Two sources 24 steps
-apart meet it, 16 steps apart nearly meet it, and 8 and 12 steps apart miss
-it (100 misses of 2,081 resolved source peaks in the target region). The
-largest element of W^H W - I over the study is 5.7e-4.
+The chain meets the target for one source and for two sources 12 or more
+steps apart. At 8 steps apart it misses once in 126 resolved peaks (K = 3,
+SNR 30 dB, trial 11: reference 100.491, chain 100.594, an error of 0.103
+steps). The largest element of W^H W - I over the study is 5.7e-4.
 
 At the same spacings the reference itself is off the true angles by 0.2 to
 1.1 steps rms (8 snapshots, loading of 2^-10), so the chain's excess is a
-fraction of the method's own error. It is still well above what the grid
-and the basis words cost.
+small fraction of the method's own error.
 
 4.3 Cases that miss
 -------------------
 
-Every miss is a pair of sources 6 to 16 steps apart. There the two minima
-are shallow and their curvature is small, so a small error in d moves
-them. The columns above show where the error arises. The 12-bit grid costs
-at most 0.03 steps and the solver's words at most 0.03 (0.15 at 8 steps).
-The rest comes from the lanes, which round each projection s_k to 2^-11
-before squaring it. That rounding puts about 1,900 LSB rms (up to 11,000)
-of noise on d, independently from angle to angle, against a curvature of
-about 2.7e5 LSB a step squared at a single source and much less at a close
-pair.
+The one miss is a pair of sources 8 steps apart. There the two minima are
+shallow and their curvature is small, so a small error in d moves them. The
+columns above show where the error arises: the 12-bit grid costs at most
+0.03 steps, and the solver's basis words up to 0.15 steps at 8 steps apart.
+The lanes round each projection s_k to 2^-16 before squaring it, which adds
+about 55 LSB rms to d; with exact lane arithmetic the study gives the same
+miss, so it comes from the solver's words. Closing it needs more precision
+in the solver's factors, which is left open.
 
-In a trial run of the study with three more fraction bits of s_k (rounding
-to 2^-14 in 18-bit parts, then dropping six bits of the square), and the
-same solver words, the worst errors were 0.017 steps at 16 steps apart,
-0.065 at 12 and 0.16 at 8. That meets the target from 12 steps on. Below
-that, the solver's arithmetic must also improve. The study's output lists
-every miss with its trial and its source, reference and chain angles.
+An earlier form of the lanes rounded s_k to 2^-11. That put about 1,800 LSB
+rms of noise on d and gave 100 misses in the target region (up to 0.49 steps
+at 8 steps apart). The study chose the present rounding; the basis store and
+scan lanes chapter gives the comparison of roundings.
 
 5. Testbench vectors
 ====================
