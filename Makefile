@@ -143,3 +143,12 @@ early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 	$(SIGNOFF) signoff/kittery_doa_r2.toml --early $(BUILD)/kittery_doa_r2/6_detail_place.def
 
 FORCE:
+
+# ============================================================================
+# Verification and CI
+# ============================================================================
+
+include tests/tests.mk
+
+.PHONY: ci
+ci: model units function flow check early

@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work began,
 and a second time later. Findings R1 to R10 come from the first review and
 S1 to S3 from the second. Each gives the case that failed, its severity, the
 change made, and the test or run that shows it closed. The state column
-gives the result as of the commit named in the README.
+gives the result as of the commit named in the README, from the testbench's
+runs and the layout runs named there.
 
 1. Findings
 ===========
@@ -28,76 +29,76 @@ The findings and their state are listed in the following table.
      - High
      - Two candidate sets chosen by detection parity. The refinement of d overlaps the search of d + 1.
      - Bench runs straddle and workload
-     - open
+     - closed: passes at L = 1; the scan and peak unit benches and a top-level run of an L = 3 build also pass
    * - R2
      - The report port stalls for 100 us. The lanes cannot stall, the FIFO overflows and reports are lost.
      - High
      - Report FIFO space for 1 + K beats is reserved before a detection enters the lanes.
      - Bench run stalls
-     - open
+     - closed: passes
    * - R3
      - A short, long or reset-cut steering load leaves a mixed grid. After power-up the banks are random.
      - High
      - Grid-valid bit, set only by exactly 3,072 words ending on tlast. Writes stop at 3,072. Detections report GRID while it is clear.
      - Bench run steering
-     - open
+     - closed: passes
    * - R4
      - With framing by tlast alone, a truncated packet swallows the next one.
      - High
      - A header (tuser) always starts a packet. Stray beats are dropped and counted.
      - Bench run framing
-     - open
+     - closed: passes
    * - R5
      - Cholesky pivots round to zero or below at K = 4 with one strong source, or on zero input.
      - High
      - Block exponent on R, diagonal loading, pivot floors and the RANK status bit.
      - Model tests, bench run numeric
-     - open
+     - closed: passes
    * - R6
      - d(t) rounds below zero at a clean target.
      - Medium
      - d is signed and clamped to 1 LSB before the threshold, refinement and 1/d. 1/d saturates.
      - Model tests, bench run numeric
-     - open
+     - closed: passes
    * - R7
      - Six bank buses and both basis buses along the band need 430 to 590 tracks against about 340.
      - High
      - Banks in the south row, queue and covariance in the north row, lanes in the north-east bay. About 170 tracks cross the band.
      - First placement's global route and congestion map
-     - open
+     - open: no gcell edge is short of tracks, but 17,323 tracks are over the router's reduced capacity, and 559 to 1,332 nets cross each cut of the band, not about 170 (run r04)
    * - R8
      - The lane cluster had no room between the banks.
      - Medium
      - Lanes, basis store, peak and report go in the north-east bay and band.
      - Utilization per region, both outlines
-     - open
+     - closed: band 51.0%, bay 51.9% (revision 2: 55.6%, 55.1%), run r04
    * - R9
      - Port-1 tie-offs on the macros' outer edges cannot be routed with the rows flush with the die edge.
      - High
      - Each macro row stands 10 um inside its die edge.
      - First routed layout
-     - open
+     - open: not routed yet
    * - R10
      - A flow that repairs only func never repairs shift hold at ff.
      - Medium
      - The flow repairs with scan_en free.
      - Shift hold at ff in the first full sign-off run
-     - open
+     - open: no whole sign-off run yet
    * - S1
      - A steering-load header clears grid-valid while five good detections are still ahead of it, so they lose their peaks.
      - High
      - Grid-valid is cleared only after the lanes have drained, just before the first bank write.
      - Bench run steering
-     - open
+     - closed: passes
    * - S2
      - On a slope, two equal values (90, 60, 60, 20) make a false peak at the first 60.
      - High
      - A run of equal values counts as one point. It is a peak only if both outer neighbours are higher, and it is refined at its lowest angle.
      - Bench run numeric, peak unit test
-     - open
+     - closed: passes
    * - S3
      - A detection before any settings packet runs with K = 0 and can hang the solver. K = 5 is accepted.
      - High
      - A settings-valid bit is cleared by reset and such detections report SETTINGS. Settings with K outside 1 to 4 are dropped and counted.
      - Bench run framing
-     - open
+     - closed: passes
