@@ -39,10 +39,12 @@ accum: $(BUILD)/accum/front_accum_tb
 	cd $(ROOT) && $< +cases=$(CASES)
 
 $(BUILD)/parser/front_parser_tb: front_parser_tb.sv $(PARSER_SOURCES) $(ROOT)/rtl/kittery_defs.vh
+	mkdir -p $(BUILD)/parser
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/parser --top-module front_parser_tb \
 	    -o front_parser_tb front_parser_tb.sv $(PARSER_SOURCES) $(SRAM_MODELS) $(CELL_MODELS)
 
 $(BUILD)/accum/front_accum_tb: front_accum_tb.sv $(ACCUM_SOURCES) $(ROOT)/rtl/kittery_defs.vh
+	mkdir -p $(BUILD)/accum
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/accum --top-module front_accum_tb \
 	    -o front_accum_tb front_accum_tb.sv $(ACCUM_SOURCES) $(SRAM_MODELS) $(CELL_MODELS)
 

@@ -30,6 +30,7 @@ peak-%: $(BUILD)/peak_l%/Vpeak_tb
 	$< +cases=$(CASES)
 
 $(BUILD)/peak_l%/Vpeak_tb: peak_tb.sv $(PEAK_RTL) $(ROOT)/rtl/kittery_defs.vh
+	mkdir -p $(@D)
 	$(SIM) -DKITTERY_LANES=$* --top-module peak_tb -Mdir $(@D) -o $(@F) \
 	    peak_tb.sv $(PEAK_RTL) $(KIT) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
 
@@ -46,5 +47,6 @@ report: $(BUILD)/report/Vreport_tb
 	$< +seed=4 +trk_period=7000 +stall=long +trk_stop=1
 
 $(BUILD)/report/Vreport_tb: report_tb.sv $(REPORT_RTL)
+	mkdir -p $(@D)
 	$(SIM) --top-module report_tb -Mdir $(@D) -o $(@F) \
 	    report_tb.sv $(REPORT_RTL) $(KIT) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)

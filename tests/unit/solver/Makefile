@@ -36,5 +36,6 @@ model:
 	python3 -m pytest -q test_solver_model.py
 
 $(BUILD)/bench/Vsolver_tb: solver_tb.sv $(RTL) $(ROOT)/rtl/kittery_defs.vh
+	mkdir -p $(@D)
 	$(SIM) --top-module solver_tb -Mdir $(@D) -o $(@F) \
 	    solver_tb.sv $(RTL) $(KIT) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
