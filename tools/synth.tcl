@@ -53,7 +53,8 @@ set_keep_hierarchy -all -across
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
