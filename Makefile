@@ -3,16 +3,16 @@
 # ============================================================================
 
 BUILD   := build
-THREADS := 6
+THREADS := 8
 export THREADS
 
 include tools/tools.mk
 
-.PHONY: all flow synth layout pictures clock eco reports early check FORCE
+.PHONY: all flow synth layout pictures clock eco reports early check signoff FORCE
 all: flow
 
 # ============================================================================
-# Flow: synthesis, floorplan, scan, placement and global route
+# Flow: synthesis, floorplan, scan, placement, clock trees, routing, ECO, GDS
 # ============================================================================
 # Each stage depends on a stamp of its inputs' content, so a stage is redone
 # when its inputs change and not for a new file date alone.
@@ -20,10 +20,17 @@ all: flow
 RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
+ROUTE_LIB  := $(addprefix flow/lib/stage_,clock.tcl global_route.tcl detail_route.tcl final.tcl eco.tcl)
+PLACE_LIB  := $(filter-out $(ROUTE_LIB),$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SRAM_LEF   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 REVISIONS  := kittery_doa kittery_doa_r2
+
+# The routed stage that the final database, DEF and GDS are written from:
+# the timing ECO on the routed database
+FINAL_FROM := 10_eco.odb
 SYNTH_DIR  := $(BUILD)/kittery_doa
 
 flow: layout reports pictures
@@ -44,18 +51,23 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.stamp
 define layout_stages
 $(BUILD)/$(1)/views.stamp: FORCE
 	@mkdir -p $(BUILD)/$(1)/views
-	@$(STAMP) $$@ $(foreach sram,$(SRAMS),$(SRAM_LIB)/$(sram)_TT_1p8V_25C.lib)
+	@$(STAMP) $$@ $(foreach sram,$(SRAMS),$(SRAM_LIB)/$(sram)_TT_1p8V_25C.lib $(SRAM_LEF)/$(sram).lef)
 
-# Run-time SRAM views without the 0.04 ns pin slew limit, one named per corner
+# Run-time SRAM views: timing without the 0.04 ns pin slew limit, one named
+# per corner, and the abstract with a gate area on every input pin for
+# antenna repair
 $(BUILD)/$(1)/views/done: $(BUILD)/$(1)/views.stamp
 	for sram in $(SRAMS); do for corner in slow fast; do \
 	    sed -e '/max_transition *: *0.04 *;/d' -e "s/^library *(.*)/library ($$$${sram}_$$$${corner})/" \
 	        $(SRAM_LIB)/$$$${sram}_TT_1p8V_25C.lib > $(BUILD)/$(1)/views/$$$${sram}_$$$${corner}.lib; \
-	done; done
+	done; \
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' \
+	    $(SRAM_LEF)/$$$${sram}.lef > $(BUILD)/$(1)/views/$$$${sram}.lef; \
+	done
 	touch $$@
 
 $(BUILD)/$(1)/floorplan.stamp: $(SYNTH_DIR)/1_synth.v $(BUILD)/$(1)/views/done FORCE
-	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(FLOW_LIB) $(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl)
+	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(PLACE_LIB) $(filter-out %/clock.tcl %/eco.tcl,$(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call stage,$(1),floorplan)
@@ -72,15 +84,25 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_global_place.odb
 $(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_stitch.odb
 	$$(call stage,$(1),detail_place)
 
-$(BUILD)/$(1)/7_global_route.odb: $(BUILD)/$(1)/6_detail_place.odb
-	$$(call stage,$(1),global_route)
-
-$(BUILD)/$(1)/8_clock.odb: $(BUILD)/$(1)/6_detail_place.odb $(BUILD)/$(1)/views/done flow/kittery_doa/clock.tcl
+$(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/6_detail_place.odb flow/kittery_doa/clock.tcl flow/lib/stage_clock.tcl tools/layout.tcl
 	$$(call stage,$(1),clock)
 
-# Timing ECO on the routed database, with sign-off's parasitics
-$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb flow/kittery_doa/eco.tcl
-	ECO_SPEF_DIR=$(BUILD)/signoff/$(1)/parasitics $$(call stage,$(1),eco)
+$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_clock.odb flow/lib/stage_global_route.tcl
+	$$(call stage,$(1),global_route)
+
+$(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/8_global_route.odb flow/lib/stage_detail_route.tcl
+	$$(call stage,$(1),detail_route)
+
+# Final database, DEF and GDS; the GDS pins are copied to the drawn metal
+# datatype, where the decks look for them
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(FINAL_FROM) flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py
+	FINAL_FROM=$(basename $(notdir $(FINAL_FROM))) $$(call stage,$(1),final)
+	klayout -zz -rd input=$(BUILD)/$(1)/final_streamed.gds -rd output=$(BUILD)/$(1)/final.gds \
+	    -r scripts/gds_pins.py > $(BUILD)/$(1)/gds_pins.log 2>&1
+
+# Timing ECO on the routed database
+$(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl tools/layout.tcl
+	$$(call stage,$(1),eco)
 
 $(BUILD)/$(1)/utilization.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/utilization.tcl scripts/regions.tcl
 	$$(call layout_script,$(1),6_detail_place,utilization,$$@)
@@ -95,8 +117,14 @@ $(BUILD)/$(1)/timing_%.txt: $(BUILD)/$(1)/6_detail_place.odb constraints/kittery
 $(BUILD)/$(1)/placement.png: $(BUILD)/$(1)/6_detail_place.odb
 	$$(call picture,$(1),6_detail_place,placement,$$@)
 
-$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/7_global_route.odb
-	$$(call picture,$(1),7_global_route,routing,$$@)
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/8_global_route.odb
+	$$(call picture,$(1),8_global_route,routing,$$@)
+
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb
+	$$(call picture,$(1),final,layout,$$@)
+
+$(BUILD)/$(1)/clock.txt: $(BUILD)/$(1)/7_clock.odb scripts/clock_report.tcl
+	BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_STAGE=7_clock $$(LAYOUT) scripts/clock_report.tcl > $$@ 2>&1
 
 runs/$(1)_%.png: $(BUILD)/$(1)/%.png
 	cp $$< $$@
@@ -116,15 +144,19 @@ picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3
 
 $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
-layout: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/7_global_route.odb)
+# Revision 1 goes to GDS, through its ECO; revision 2 through global route.
+# At 8 threads this takes about 10 minutes from a clean build, of which
+# synthesis takes 2.5. CI runs it with check (under a minute) and early.
+layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/8_global_route.odb
 
-pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png)
+pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png) \
+    runs/kittery_doa_routed.png
 
-clock: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/8_clock.odb)
+clock: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/clock.txt)
 
-eco: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/final_eco.odb)
+eco: $(BUILD)/kittery_doa/10_eco.odb
 
-reports: $(foreach revision,$(REVISIONS),$(foreach report,utilization track_budget timing_func timing_shift,$(BUILD)/$(revision)/$(report).txt))
+reports: $(foreach revision,$(REVISIONS),$(foreach report,utilization track_budget timing_func timing_shift clock,$(BUILD)/$(revision)/$(report).txt))
 
 # ============================================================================
 # Checks
@@ -142,6 +174,11 @@ early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 	$(SIGNOFF) signoff/kittery_doa.toml --early $(BUILD)/kittery_doa/6_detail_place.def
 	$(SIGNOFF) signoff/kittery_doa_r2.toml --early $(BUILD)/kittery_doa_r2/6_detail_place.def
 
+# Whole sign-off of the routed layouts (about an hour and 30 GB a revision:
+# one at a time, outside CI)
+signoff: $(BUILD)/kittery_doa/final.odb
+	$(SIGNOFF) signoff/kittery_doa.toml --out $(BUILD)/signoff/kittery_doa
+
 FORCE:
 
 # ============================================================================
@@ -149,6 +186,13 @@ FORCE:
 # ============================================================================
 
 include tests/tests.mk
+include tools/sim.mk
+include tools/eqcheck.mk
 
+# The equivalence check picks the newest database when make reads its
+# files, so it runs in a make call of its own after the flow.
 .PHONY: ci
-ci: model units function flow check early
+ci: model units function xcheck-rtl
+	$(MAKE) flow
+	$(MAKE) check early scan-shift
+	$(MAKE) eqcheck

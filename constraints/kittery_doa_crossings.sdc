@@ -29,12 +29,14 @@ set fifo_words [registers u_report*beat*]
 set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_words -to [get_clocks trk_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks trk_clk]
 
-# Reset into trk_clk, released through its own synchronizer. In shift mode
-# the tester drives reset through the synchronizer bypass with both clocks in
+# Reset into trk_clk. The tracker synchronizer takes its reset from the
+# core synchronizer's last stage, so the crossing starts at that register. In
+# shift mode the tester drives reset through both bypasses with the clocks in
 # phase, so those paths are timed in full there.
 if {$kittery_mode eq "func"} {
-    set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n] -to [get_clocks trk_clk]
-    set_false_path -hold -from [get_ports rst_n] -to [get_clocks trk_clk]
+    set core_reset [registers u_rst_core*stage2*]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $core_reset -to [get_clocks trk_clk]
+    set_false_path -hold -from $core_reset -to [get_clocks trk_clk]
 }
 
 # Scan chains pass between the clocks through lockup latches, placed after

@@ -12,3 +12,10 @@ r05,kittery_doa,lanes 1 high effort (88040 cells),global route,flow,-1.158,-34.9
 r05,kittery_doa_r2,lanes 1 high effort (88040 cells),global route,flow,-2.065,-205.440,0.149,0,37511,not routed,1403396,r04_placed_design.rst
 r05,kittery_doa,lanes 1 high effort (88040 cells),clock tree,flow,-3.741,-7.481,0.061,,,not routed,,r04_placed_design.rst
 r05,kittery_doa_r2,lanes 1 high effort (88040 cells),clock tree,flow,-4.314,-8.627,0.058,,,not routed,,r04_placed_design.rst
+r08,kittery_doa,lanes 1 high effort (87025 cells),clock tree,flow,0.030,0.000,0.059,,,not routed,,r08_clock_tree.rst
+r09,kittery_doa,lanes 1 high effort (87025 cells),global route,flow,-0.758,-227.330,0.019,0,23463,not routed,,r09_first_route.rst
+r09,kittery_doa,lanes 1 high effort (87025 cells),detailed route,flow,-0.603,-272.030,0.060,,,0,,r09_first_route.rst
+r09,kittery_doa,lanes 1 high effort (87025 cells),routed ECO,flow,-0.466,-154.500,0.060,,,0,1595358,r09_first_route.rst
+r09,kittery_doa_r2,lanes 1 high effort (87025 cells),clock tree,flow,-0.477,-34.540,0.057,,,not routed,,r09_first_route.rst
+r09,kittery_doa_r2,lanes 1 high effort (87025 cells),global route,flow,-3.021,-2258.970,0.045,0,45102,not routed,,r09_first_route.rst
+r09,kittery_doa,lanes 1 high effort (87025 cells),sign-off,func and shift,-0.576,-90.790,0.085,,,0 (router; deck not finished),1548396,r09_first_route.rst

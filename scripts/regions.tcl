@@ -6,7 +6,7 @@
 # the revision in BLOCK_DIR.
 source [file join [file dirname [info script]] .. flow lib kit.tcl]
 source $env(BLOCK_DIR)/setup.tcl
-read_physical
+read_physical [file join [file dirname $env(LAYOUT_DEF)] views]
 read_def $env(LAYOUT_DEF)
 
 # A line of a script's report, also kept in the file named by REPORT

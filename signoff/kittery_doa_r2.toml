@@ -1,6 +1,7 @@
 # Kittery-DOA, revision 2 (outline less the north strip): the implementation's sign-off settings.
 include = "signoff/kittery_doa_r2.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/kittery_doa/1_synth.v"
@@ -19,9 +20,11 @@ sdc = ["constraints/kittery_doa_shift.sdc"]
 # SRAMs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kittery_doa_r2/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kittery_doa_r2/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
@@ -42,7 +45,13 @@ reason = "report FIFO words, read in trk_clk only after the write pointer has pa
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "reset is asserted at once and released through a synchronizer in each clock"
+reason = "reset is asserted at once and released through the core clock's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage2"]
+modes = ["func"]
+reason = "the core synchronizer's output resets the tracker clock's synchronizer, which releases it in trk_clk"
 
 [[crossing]]
 scheme = "other"

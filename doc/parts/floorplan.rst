@@ -197,17 +197,53 @@ The met5 straps are the block's supply pins (43 VDD and 44 VSS in revision
 1, 41 and 42 in revision 2). They are fed at their west and east ends, as the
 slot between the radar DSP and the tracker allows; the sign-off
 configuration lists those feed points, which ``scripts/power_sources.tcl``
-writes from the floorplan. Static IR drop has not been analysed yet.
+writes from the floorplan. The first whole sign-off run of revision 1 gave a
+static drop of 10.9 mV on VDD and 11.0 mV on VSS (0.61% of 1.8 V), against
+3% per rail. That is an estimate, because the SRAMs' power is only what
+their views and the configuration's per-macro figures give.
 
 6. Clocking and scan
 ====================
 
 Both clock pins stand on the west edge. The trees are built by the clock
-stage (``flow/kittery_doa/clock.tcl``) from clkbuf_4, clkbuf_8 and clkbuf_16
-cells, with the skew held under 0.15 ns, because registers on port paths
-must lie within 2% of the period of the mean arrival (0.19 ns on clk). Port
-delays count from the mean clock arrival, so the constraints are read again
-once the tree is built.
+stage (``flow/kittery_doa/clock.tcl``) from clkbuf_8 and clkbuf_16 cells,
+with a clkbuf_16 at the root and tree buffers up to 1 mm apart, and the
+skew held under 0.15 ns, because registers on port paths must lie within 2%
+of the period of the mean arrival (0.19 ns on clk). The SRAM clock pins are
+sinks of the register tree. Port delays count from the mean clock arrival,
+so the constraints are read again once the tree is built, before setup and
+hold repair.
+
+Several unit clock gates drive registers along most of the die: the
+solver's gate drives 8,099 flops over 3.6 mm, and the basis input, parser
+and scan pipeline gates span 3.4 mm to 3.9 mm. The tree builder copies such
+a gate next to each group of its sinks (138 copies of the 148 gates) and
+balances the gated branches against the free ones. The trees measure as
+follows in revision 1 (``scripts/clock_report.tcl`` after the clock stage;
+late arrivals at the slow corner, early ones at the fast corner, with the
+derates).
+
+======== ========= ================= ======== ============= ============= ================
+Clock    Corner    Insertion         Skew     Port          SRAM clock    Slew at
+                                              registers     pins          registers
+======== ========= ================= ======== ============= ============= ================
+clk      ss        6.65 to 7.22 ns   0.58 ns  -0.03 ns      -0.12 ns      0.20 ns
+clk      ff        2.34 to 2.58 ns   0.25 ns  -0.03 ns      -0.09 ns      0.11 ns
+trk_clk  ss        3.60 to 3.83 ns   0.22 ns  -0.14 ns      none          0.19 ns
+trk_clk  ff        1.32 to 1.42 ns   0.10 ns  -0.06 ns      none          0.09 ns
+======== ========= ================= ======== ============= ============= ================
+
+The port register and SRAM columns give the largest offset from the mean
+arrival of the clock. The insertion delay is about three times what the die
+needs. A clkbuf stage costs 0.3 to 0.55 ns at the slow corner, the trunks
+cross up to 4.8 mm from the west edge, and the gated branches reach 3.5 ns
+below their gates, so the free branches are padded with chains of six to
+eleven buffers to match them. Copying the gates into tiles of 0.6 mm or 1.2
+mm, buffers 1.5 mm apart, smaller leaf clusters, a sharper slew target and
+wider wires on the trunks all gave 6.1 to 7.5 ns. A shallower tree needs the unit gates split by
+region in the RTL, so that no gated net spans more than about a tenth of the
+die. The deep tree costs setup through the 5% derate on the branches that
+launch and capture paths do not share (0.16 ns on the worst path).
 
 Every flop becomes its scan twin after the floorplan, with SCE on
 ``scan_en``. After global placement the flops are stitched into eight chains

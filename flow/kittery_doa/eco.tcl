@@ -1,37 +1,28 @@
 # ============================================================================
-# eco.tcl : kittery_doa timing ECO round on the routed layout
+# eco.tcl : kittery_doa timing ECO on the routed layout
 # ============================================================================
 
-# One round repairs setup and hold on sign-off's own parasitics, keeps the
-# cells that do not change where they stand, and reroutes only the nets
-# whose pins changed.
-set eco_hold_margin 0.02
+# Each round repairs setup at the slow corner and hold at both on extracted
+# wires, routes the changed nets again and extracts once more. A round that
+# loses is taken back.
+set eco_rounds       4
+set eco_hold_margin  0.02
 
-proc eco_round {spef_dir} {
-    global eco_hold_margin corners fill_cells
-    dict for {corner name} $corners {
-        read_spef -corner $corner $spef_dir/$name.spef
-    }
-    set_propagated_clock [all_clocks]
+# Decap and fill are taken out for the repair's new cells and put back after.
+proc eco_round {} {
+    global eco_rounds eco_hold_margin platform_dir signal_layers decap_cells fill_cells
+    lassign [split $signal_layers -] bottom_layer top_layer
     remove_fillers
-    global_route -start_incremental
-
-    set standing {}
     foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend standing $inst
+        if {[[$inst getMaster] getName] in $decap_cells} {
+            odb::dbInst_destroy $inst
         }
     }
-    repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $eco_hold_margin
-    detailed_placement
-    foreach inst $standing {
-        $inst setPlacementStatus PLACED
-    }
-
-    global_route -end_incremental
-    detailed_route
-    filler_placement $fill_cells
+    repair_routed $eco_rounds $eco_hold_margin \
+        [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+        [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    filler_placement [concat $decap_cells $fill_cells]
     global_connect
+    check_placement -verbose
+    check_antennas -report_file $::build_dir/eco_antenna.rpt
 }

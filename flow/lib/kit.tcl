@@ -9,13 +9,15 @@ set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x
 set corners {slow ss_100C_1v60 fast ff_n40C_1v95}
 
 # Physical views
-# The cell views are the platform's, as sign-off reads them.
-proc read_physical {} {
-    global platform_dir sram_dir sram_masters
+# The cell views are the platform's, as sign-off reads them. The SRAM views
+# are run-time copies whose input pins carry a gate area, so that antenna
+# repair sees the nets into the macros.
+proc read_physical {views_dir} {
+    global platform_dir sram_masters
     read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
     read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
     foreach master $sram_masters {
-        read_lef $sram_dir/lef/$master.lef
+        read_lef $views_dir/$master.lef
     }
 }
 
@@ -52,7 +54,7 @@ proc set_repair_limits {} {
 # Stage databases
 proc open_stage {build_dir stage {constraints 1}} {
     global sdc_file
-    read_physical
+    read_physical $build_dir/views
     read_timing $build_dir/views
     # Probe cells carry metal on every layer; the low-power cells need
     # supplies that this block does not have.

@@ -3,10 +3,11 @@
 # ============================================================================
 
 # PICTURE_DEF, PICTURE_FILE, and PICTURE_MAP: placement for the cell density,
-# routing for the global router's congestion report, shown as markers.
+# routing for the global router's congestion report, shown as markers, and
+# layout for the routed wires alone.
 source [file join [file dirname [info script]] kit.tcl]
 source $env(BLOCK_DIR)/setup.tcl
-read_physical
+read_physical [file join [file dirname $env(PICTURE_DEF)] views]
 read_def $env(PICTURE_DEF)
 
 gui::set_display_controls "Nets/Power" visible false
@@ -16,7 +17,7 @@ if {$env(PICTURE_MAP) eq "routing"} {
     set report [file join [file dirname $env(PICTURE_DEF)] congestion.rpt]
     gui::select_marker_category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $report]
     gui::set_display_controls "Instances/StdCells/*" visible false
-} else {
+} elseif {$env(PICTURE_MAP) eq "placement"} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     gui::set_heatmap Placement rebuild
 }

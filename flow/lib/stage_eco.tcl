@@ -2,12 +2,15 @@
 # stage_eco.tcl : timing ECO on the routed database
 # ============================================================================
 
-# ECO_SPEF_DIR holds sign-off's extracted parasitics, one file per corner.
 source [file join [file dirname [info script]] stage.tcl]
+source [file join $flow_dir .. .. tools layout.tcl]
 source [block_file eco.tcl]
-open_stage $build_dir final
+open_stage $build_dir 9_detail_route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
-eco_round $env(ECO_SPEF_DIR)
+eco_round
 report_placed_timing eco
 
-save_stage $build_dir final_eco
+save_stage $build_dir 10_eco

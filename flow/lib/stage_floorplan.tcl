@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 
-read_physical
+read_physical $build_dir/views
 read_timing $build_dir/views
 read_verilog $env(NETLIST)
 link_design $design
