@@ -175,9 +175,12 @@ early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 	$(SIGNOFF) signoff/kittery_doa_r2.toml --early $(BUILD)/kittery_doa_r2/6_detail_place.def
 
 # Whole sign-off of the routed layouts (about an hour and 30 GB a revision:
-# one at a time, outside CI)
+# one at a time, outside CI),
+# and the project's own checks of the same layout.
 signoff: $(BUILD)/kittery_doa/final.odb
 	$(SIGNOFF) signoff/kittery_doa.toml --out $(BUILD)/signoff/kittery_doa
+	$(MAKE) check scan-shift xcheck
+	$(MAKE) eqcheck
 
 FORCE:
 
@@ -193,6 +196,6 @@ include tools/eqcheck.mk
 # files, so it runs in a make call of its own after the flow.
 .PHONY: ci
 ci: model units function xcheck-rtl
-	$(MAKE) flow
+	$(MAKE) layout reports
 	$(MAKE) check early scan-shift
 	$(MAKE) eqcheck
