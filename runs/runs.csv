@@ -19,3 +19,4 @@ r09,kittery_doa,lanes 1 high effort (87025 cells),routed ECO,flow,-0.466,-154.50
 r09,kittery_doa_r2,lanes 1 high effort (87025 cells),clock tree,flow,-0.477,-34.540,0.057,,,not routed,,r09_first_route.rst
 r09,kittery_doa_r2,lanes 1 high effort (87025 cells),global route,flow,-3.021,-2258.970,0.045,0,45102,not routed,,r09_first_route.rst
 r09,kittery_doa,lanes 1 high effort (87025 cells),sign-off,func and shift,-0.576,-90.790,0.085,,,0 (router; deck not finished),1548396,r09_first_route.rst
+r10,kittery_doa,lanes 1 high effort (87025 cells),sign-off drc only,,,,,,,53 (npc.2),,r10_drc_deck.rst

@@ -1,7 +1,7 @@
 # Kittery-DOA, revision 1 (base outline): the implementation's sign-off settings.
 include = "signoff/kittery_doa.limits.toml"
 design = "design.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/kittery_doa/1_synth.v"

@@ -1,7 +1,7 @@
 # Kittery-DOA, revision 2 (outline less the north strip): the implementation's sign-off settings.
 include = "signoff/kittery_doa_r2.limits.toml"
 design = "design.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/kittery_doa/1_synth.v"
