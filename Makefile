@@ -21,7 +21,7 @@ RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
 ROUTE_LIB  := $(addprefix flow/lib/stage_,clock.tcl global_route.tcl detail_route.tcl final.tcl eco.tcl)
-PLACE_LIB  := $(filter-out $(ROUTE_LIB),$(FLOW_LIB))
+PLACE_LIB  := $(filter-out $(ROUTE_LIB) flow/lib/views.tcl,$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
@@ -191,6 +191,7 @@ FORCE:
 include tests/tests.mk
 include tools/sim.mk
 include tools/eqcheck.mk
+include flow/views.mk
 
 # The equivalence check picks the newest database when make reads its
 # files, so it runs in a make call of its own after the flow.

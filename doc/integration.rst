@@ -11,12 +11,72 @@ needs beyond the interface specification.
 1. Views
 ========
 
-Each revision is to be handed over as a LEF abstract, a Liberty timing
-model for each corner, the pin placement, the GDS, the netlist, the SPEF
-and the SDC, all built by ``make`` from the repository. The flow does not
-build these views yet; the README lists them as open. Each timing model is
-to be written in a session with its corner alone, from constraints without
-a driving cell, so that the fast model keeps its own clock-to-output delays.
+Each revision is handed over as the views below, written from its final
+routed database, the result of the timing ECO. ``make views`` builds those
+of revision 1 in ``build/kittery_doa/views/handoff/``, and
+``make views-kittery_doa_r2`` builds those of revision 2 once it is routed.
+The files are named after the revision. The cell in every view is
+``kittery_doa`` in both revisions, so either can take the block's place in
+the chip. The files are listed below.
+
+======================== ===================================================
+File                     Contents
+======================== ===================================================
+REVISION.gds             Layout with the cells and SRAMs merged in, a copy
+                         of the flow's final GDS (pin shapes on the drawn
+                         metal datatype too)
+REVISION.lef             Abstract with the outline, the signal pins, VDD and
+                         VSS along the met5 straps, and met1 to met5
+                         blocked over the die
+REVISION.v               Netlist without tap, decap and fill cells (the
+                         antenna diodes stay)
+REVISION_lvs.v           Netlist of every cell with its VDD and VSS
+                         connections, for LVS
+REVISION_CORNER.lib      Timing model of the block as one cell
+REVISION_CORNER.spef     Parasitics extracted from the routed layout
+REVISION_func.sdc        Functional mode constraints for this layout
+REVISION_shift.sdc       Scan shift mode constraints for this layout
+REVISION_pins.csv        Name, direction, layer, edge and centre (x, y in
+                         um) of each signal pin
+======================== ===================================================
+
+The timing models and parasitics are made at the corners below. The SRAMs
+have a typical view only, which serves every corner.
+
+=============== ======================= ==================
+Corner          Standard cells          SRAMs
+=============== ======================= ==================
+ss_100C_1v60    ss, 1.60 V, 100 C       tt, 1.80 V, 25 C
+tt_025C_1v80    tt, 1.80 V, 25 C        tt, 1.80 V, 25 C
+ff_n40C_1v95    ff, 1.95 V, -40 C       tt, 1.80 V, 25 C
+=============== ======================= ==================
+
+Each view is written in a layout session of its own, with one corner loaded,
+so that the fast timing model keeps its own clock-to-output delays. The
+parasitics are extracted with the RC rules of the flow's ECO stage. Those
+rules hold one process model, so the three SPEF files agree to rounding.
+
+The constraints are the sign-off modes, written out flat with the slow
+corner and its parasitics loaded. Their port delays refer to the clock pin
+of a register at the mean clock arrival, so they hold for this layout only.
+``scan_en`` and ``test_mode`` are held at 0 in the functional mode and at 1
+in the shift mode.
+
+Each timing model is written with its corner's SPEF loaded, from the
+functional constraints without the input driving cells, which would
+otherwise be counted into every arc, those of the clock pins included. The
+setup and hold checks of the inputs include the block's derates (5% on cells
+and wires, 10% on the SRAMs). The clock-to-output and clock-tree arcs carry
+none, so the chip's derates apply to them as to its own cells. Note that the
+model writer leaves out the exceptions given with ``-through`` or ``-to``
+(the crossing bounds and the lockup latch paths), which can only make a
+model stricter than the block.
+
+``make views`` ends with a check that the abstract, both netlists, the
+timing models and the pin table name the same signal pins with the same
+directions, that the abstract's size is the routed die's, and that every
+model has ``clk`` and ``trk_clk`` as clocks. With four threads the views of
+one revision take about a minute.
 
 2. Outline and pins
 ===================
@@ -42,8 +102,9 @@ keep their x positions and order, and lie 54.40 um lower in revision 2.
 
 The block's supply pins are its met5 straps (VDD and VSS), which run the
 full width of the die at a pitch of 27.2 um. They are meant to be fed at
-their west and east ends. Signals use met1 to met4 only, so met5 above the
-block is free for the chip's grid apart from the block's own straps.
+their west and east ends. Signals use met1 to met4 only, but the abstract
+blocks met5 over the whole die as well, so the chip's grid joins the
+straps at their ends.
 
 The static IR-drop limit of 3% per rail applies to the block alone, fed at
 those points. The chip's own drop from its bumps to the strap ends comes on
