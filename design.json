@@ -13,6 +13,7 @@
     "rtl/kittery_peak_search.v",
     "rtl/kittery_queue.v",
     "rtl/kittery_report.v",
+    "rtl/kittery_reset_stage.v",
     "rtl/kittery_reset_sync.v",
     "rtl/kittery_scan.v",
     "rtl/kittery_scan_accumulator.v",
@@ -29,6 +30,7 @@
     "rtl/kittery_sram_256x32.v",
     "rtl/kittery_sram_512x32.v",
     "rtl/kittery_sync.v",
+    "rtl/kittery_write_slice.v",
     "rtl/kittery_doa.v"
   ],
   "inc": [

@@ -111,7 +111,9 @@ modulo. Data is I from tdata[27:16] and Q from tdata[11:0].
 ---------------
 
 ``q_wr_*``, ``q_push`` and ``st_wr_*`` are registers, two cycles after the
-beat is accepted. Sample n, channel m of a detection in slot s goes to
+beat is accepted. The steering writes then pass a register slice at the top
+level (``u_st_slice``), so they reach the scan unit and the banks one cycle
+later, request and data alike. Sample n, channel m of a detection in slot s goes to
 ``u_sq_0`` (n < 4) or ``u_sq_1`` at address 64s + 12(n mod 4) + m.
 ``q_wr_data`` and ``st_wr_data`` share one data register.
 

@@ -201,16 +201,18 @@ d(t - 1), d(t) and d(t + 1), where t is the lowest angle of the run.
 ========
 
 rst_n resets both clock domains. Its assertion acts at once in each domain.
-Its release is synchronized to clk first, two clk cycles after rst_n rises,
-and then to trk_clk, two trk_clk cycles after the core domain's release. While the core domain is in reset, s_axis_tready is
-0. While the tracker domain is in reset, m_axis_tvalid is 0. A reset discards
+Its release is synchronized to clk first and reaches the core domain three
+clk cycles after rst_n rises (two synchronizer stages and a release register
+midway along the die). The tracker domain is released two trk_clk cycles
+after the core synchronizer's output rises. While the core domain is in
+reset, s_axis_tready is 0. While the tracker domain is in reset, m_axis_tvalid is 0. A reset discards
 every packet, detection and report in flight, the grid-valid bit, the
 settings and the drop count. The contents of the steering banks are kept,
 but the grid is invalid until the next good load.
 
 s_axis_tready rises at the first core edge after the core domain leaves
 reset. An input beat that is offered from the moment rst_n rises is
-therefore accepted at the fourth rising edge of clk after rst_n rises, and
+therefore accepted at the fifth rising edge of clk after rst_n rises, and
 not earlier.
 
 If trk_clk is stopped while rst_n is low, the tracker domain stays in reset
@@ -218,8 +220,8 @@ after rst_n rises. The core domain then accepts detections until the report
 FIFO and the queue are full, and s_axis_tready stays 0 from then on. Reports
 leave in order once trk_clk runs.
 
-In test mode (test_mode = 1) the reset synchronizers are bypassed, so rst_n
-acts directly on every register. Both domains leave reset as rst_n rises,
+In test mode (test_mode = 1) the reset synchronizers and the release
+register are bypassed, so rst_n acts directly on every register. Both domains leave reset as rst_n rises,
 whether or not trk_clk runs, and an input beat offered from that moment is
 accepted at the second core edge after rst_n rises. test_mode acts on the
 reset path alone, so with scan_en at 0 the block otherwise works as in

@@ -120,7 +120,9 @@ drives row ``bs_row`` of buffer 0 on ``row_bus0`` and of buffer 1 on
 The scan unit drives port 0 of the six steering wrappers (``st_cs``,
 ``st_we``, ``st_addr``). During a steering load it passes the parser's
 writes (``st_wr_en``, ``st_wr_bank``, ``st_wr_addr``; the data goes
-straight to every bank). It pulses ``scan_retire`` once for each detection
+straight to every bank). These writes cross the die from the parser at the
+input pins to the scan unit and the banks, so they pass one register slice
+(``kittery_write_slice``) on the way, placed midway along the band. It pulses ``scan_retire`` once for each detection
 that leaves the lanes (at once for an error detection), which lets the
 parser know when a steering load may start.
 
@@ -274,10 +276,16 @@ FIFO (Gray pointers through two-stage synchronizers, words qualified by
 them) and the reset into ``trk_clk``.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in ``clk``. The ``trk_clk`` synchronizer is reset by the core
-synchronizer's output, so the tracker domain is released two ``trk_clk``
-cycles after the core domain. ``test_mode`` bypasses both synchronizers, so
-the tester drives reset directly. In the shift mode ``rst_n`` is held
+synchronizer in ``clk``, which is placed beside the reset pin because
+``rst_n`` has only half a period (its input delay is 4.8 ns) to reach it.
+The synchronizer's output drives a release register at the middle of the
+die, which resets every unit. The release thus crosses the 4.8 mm die in
+two registered hops of half its length, and the core domain leaves reset
+three ``clk`` cycles after ``rst_n`` rises. The ``trk_clk``
+synchronizer is reset by the core synchronizer's output, so the tracker
+domain is released two ``trk_clk`` cycles after it. ``test_mode`` bypasses
+both synchronizers and the release register, so the tester drives reset
+directly. In the shift mode ``rst_n`` is held
 inactive.
 
 Each unit gates its datapath clock with a ``sky130_fd_sc_hd__sdlclkp``

@@ -211,6 +211,14 @@ A pivot of the elimination is taken from the pass write of its diagonal
 word, and the first from the stream once the trace is complete, so each
 reciprocal runs while the pass drains.
 
+Three changes shorten the lanes' paths after layout without changing the
+latency or any result. The operand selects, the source select and the
+result stage's mode, zero, first and enable bits are decoded from the tags
+one stage early and registered in each lane. Each lane holds its own copy
+of the stream word and selects its own source window. The diagonal words of the trace are registered
+before they are added, so the loading and the first pivot follow the
+stream one cycle later, inside the time that the pipeline takes to drain.
+
 A trial synthesis of the unit alone at ss_100C_1v60 gave 46,300 cells, of
 which 8,380 are registers, with the 9.615 ns clock met by the synthesis
 estimate; with clock gates inferred for the enabled registers it gave

@@ -54,6 +54,19 @@ module kittery_doa (
         .rst_out_n (rst_trk_n)
     );
 
+    // The synchronizer stays by the reset pin, where rst_n meets its input
+    // budget, and its release is carried to the middle of the die by one
+    // more register, which resets every unit. Each hop then spans half the
+    // die in a cycle.
+    wire rst_relay_n;
+
+    kittery_reset_stage u_rst_relay (
+        .clk       (clk),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_relay_n)
+    );
+
     // ------------------------------------------------------------------------
     // Parser and snapshot queue
     // ------------------------------------------------------------------------
@@ -73,7 +86,7 @@ module kittery_doa (
 
     kittery_parser u_parser (
         .clk           (clk),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_relay_n),
         .scan_en       (scan_en),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tuser  (s_axis_tuser),
@@ -88,11 +101,32 @@ module kittery_doa (
         .q_push_desc   (q_push_desc),
         .q_full        (q_full),
         .q_wr_slot     (q_wr_slot),
-        .st_wr_en      (st_wr_en),
-        .st_wr_bank    (st_wr_bank),
-        .st_wr_addr    (st_wr_addr),
-        .st_wr_data    (st_wr_data),
+        .st_wr_en      (parsed_st_en),
+        .st_wr_bank    (parsed_st_bank),
+        .st_wr_addr    (parsed_st_addr),
+        .st_wr_data    (parsed_st_data),
         .scan_retire   (scan_retire)
+    );
+
+    // Steering writes cross the die from the parser, by the input pins, to
+    // the scan unit's bank ports and the six banks, through one register
+    // slice that the placer puts between them.
+    wire              parsed_st_en;
+    wire [2:0]        parsed_st_bank;
+    wire [8:0]        parsed_st_addr;
+    wire [23:0]       parsed_st_data;
+
+    kittery_write_slice u_st_slice (
+        .clk      (clk),
+        .rst_n    (rst_relay_n),
+        .in_en    (parsed_st_en),
+        .in_bank  (parsed_st_bank),
+        .in_addr  (parsed_st_addr),
+        .in_data  (parsed_st_data),
+        .out_en   (st_wr_en),
+        .out_bank (st_wr_bank),
+        .out_addr (st_wr_addr),
+        .out_data (st_wr_data)
     );
 
     wire              q_valid;
@@ -108,7 +142,7 @@ module kittery_doa (
 
     kittery_queue u_queue (
         .clk          (clk),
-        .rst_n        (rst_core_n),
+        .rst_n        (rst_relay_n),
         .q_wr_en      (q_wr_en),
         .q_wr_sel     (q_wr_sel),
         .q_wr_addr    (q_wr_addr),
@@ -136,7 +170,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_sq_0 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (sq0_cs),
         .req_we    (sq0_we),
         .req_addr  (sq0_addr),
@@ -146,7 +180,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_sq_1 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (sq1_cs),
         .req_we    (sq1_we),
         .req_addr  (sq1_addr),
@@ -170,7 +204,7 @@ module kittery_doa (
 
     kittery_accum u_accum (
         .clk          (clk),
-        .rst_n        (rst_core_n),
+        .rst_n        (rst_relay_n),
         .scan_en      (scan_en),
         .q_valid      (q_valid),
         .q_head_desc  (q_head_desc),
@@ -197,7 +231,7 @@ module kittery_doa (
 
     kittery_sram_256x32 u_cov_re (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (cov_cs),
         .req_we    (cov_we),
         .req_addr  (cov_addr),
@@ -207,7 +241,7 @@ module kittery_doa (
 
     kittery_sram_256x32 u_cov_im (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (cov_cs),
         .req_we    (cov_we),
         .req_addr  (cov_addr),
@@ -228,7 +262,7 @@ module kittery_doa (
 
     kittery_solver u_solver (
         .clk            (clk),
-        .rst_n          (rst_core_n),
+        .rst_n          (rst_relay_n),
         .scan_en        (scan_en),
         .cov_ready      (cov_ready),
         .cov_half       (cov_half),
@@ -258,7 +292,7 @@ module kittery_doa (
 
     kittery_basis u_basis (
         .clk            (clk),
-        .rst_n          (rst_core_n),
+        .rst_n          (rst_relay_n),
         .scan_en        (scan_en),
         .bs_wr_en       (bs_wr_en),
         .bs_wr_row      (bs_wr_row),
@@ -296,7 +330,7 @@ module kittery_doa (
 
     kittery_scan #(.LANES(LANES)) u_scan (
         .clk           (clk),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_relay_n),
         .scan_en       (scan_en),
         .bs_valid      (bs_valid),
         .bs_desc       (bs_desc),
@@ -328,7 +362,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_st_0 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (st_cs[0]),
         .req_we    (st_we[0]),
         .req_addr  (st_addr[8:0]),
@@ -338,7 +372,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_st_1 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (st_cs[1]),
         .req_we    (st_we[1]),
         .req_addr  (st_addr[17:9]),
@@ -348,7 +382,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_st_2 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (st_cs[2]),
         .req_we    (st_we[2]),
         .req_addr  (st_addr[26:18]),
@@ -358,7 +392,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_st_3 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (st_cs[3]),
         .req_we    (st_we[3]),
         .req_addr  (st_addr[35:27]),
@@ -368,7 +402,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_st_4 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (st_cs[4]),
         .req_we    (st_we[4]),
         .req_addr  (st_addr[44:36]),
@@ -378,7 +412,7 @@ module kittery_doa (
 
     kittery_sram_512x32 u_st_5 (
         .clk       (clk),
-        .rst_n     (rst_core_n),
+        .rst_n     (rst_relay_n),
         .req_cs    (st_cs[5]),
         .req_we    (st_we[5]),
         .req_addr  (st_addr[53:45]),
@@ -395,7 +429,7 @@ module kittery_doa (
 
     kittery_peak #(.LANES(LANES)) u_peak (
         .clk           (clk),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_relay_n),
         .scan_en       (scan_en),
         .pk_start      (pk_start),
         .pk_start_desc (pk_start_desc),
@@ -411,7 +445,7 @@ module kittery_doa (
 
     kittery_report u_report (
         .clk           (clk),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_relay_n),
         .scan_en       (scan_en),
         .trk_clk       (trk_clk),
         .trk_rst_n     (rst_trk_n),

@@ -252,7 +252,7 @@ module kittery_solver (
     // ------------------------------------------------------------------------
     wire [17:0] scaled_re;
     wire [17:0] scaled_im;
-    reg  [35:0] stream_word;
+    reg  [35:0] stream_word [0:3];
 
     kittery_solver_scale u_scale_re (
         .word        (cov_re_rdata),
@@ -266,9 +266,15 @@ module kittery_solver (
         .operand     (scaled_im)
     );
 
+    // Each lane has its own copy, so that the word fans out within the lane.
+    wire [35:0] stream_next = {scaled_re, tag_conj[1] ? -scaled_im : scaled_im};
+    integer copy;
+
     always @(posedge gated_clk) begin
         if (tag_valid[1] && tag_kind[1] == K_STREAM) begin
-            stream_word <= {scaled_re, tag_conj[1] ? -scaled_im : scaled_im};
+            for (copy = 0; copy < 4; copy = copy + 1) begin
+                stream_word[copy] <= stream_next;
+            end
         end
     end
 
@@ -285,9 +291,18 @@ module kittery_solver (
     genvar index;
     generate
         for (index = 0; index < 4; index = index + 1) begin : rows
-            wire lane_writes = tag_valid[6] & tag_lanes[6][index] &
-                               ((tag_kind[6] == K_STREAM & tag_last[6]) | tag_kind[6] == K_UPDATE);
-            wire pivot_here  = pivot_write & (step == index);
+            wire pivot_here = pivot_write & (step == index);
+            reg  lane_writes;
+
+            // Write enable, decoded a stage ahead
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    lane_writes <= 1'b0;
+                end else begin
+                    lane_writes <= tag_valid[5] & tag_lanes[5][index] &
+                                   ((tag_kind[5] == K_STREAM & tag_last[5]) | tag_kind[5] == K_UPDATE);
+                end
+            end
 
             kittery_solver_row u_row (
                 .clk             (gated_clk),
@@ -319,81 +334,113 @@ module kittery_solver (
     reg  [3:0]         hold_load;
     reg  [35:0]        hold_word;
 
-    wire [35:0] source_word = window[tag_source[2]];
-    wire [3:0]  lanes_above = 4'b1110 << tag_column[6];
+    wire [3:0]  lanes_above = 4'b1110 << tag_column[5];
 
+    // The lanes' operand and result controls are decoded from the tags a
+    // stage ahead and registered in each lane, so that both stages start
+    // from flops near their loads; each lane also selects its own source
+    // window.
     generate
         for (index = 0; index < 4; index = index + 1) begin : lanes
             wire       streaming = tag_kind[2] == K_STREAM;
             wire       own_col   = tag_column[2] == index;
+            wire       own_next  = tag_column[1] == index;
+            reg  [2:0] g_next;
+            reg  [1:0] r_next;
+            reg  [1:0] mode_next;
+            reg        zero_next;
+            reg        active_next;
             reg  [2:0] g_select;
             reg  [1:0] r_select;
             reg  [1:0] result_mode;
             reg        result_zero;
-            reg        result_active;
+            reg        result_first;
+            reg        result_enable;
+            reg  [1:0] source_select;
+            wire [35:0] source_word = window[source_select];
 
             always @(*) begin
-                case (tag_kind[2])
+                case (tag_kind[1])
                     K_STREAM: begin
-                        g_select = own_col ? G_STREAM : G_RING;
-                        r_select = R_STREAM;
+                        g_next = own_next ? G_STREAM : G_RING;
+                        r_next = R_STREAM;
                     end
                     K_INNER: begin
-                        g_select = G_SOURCE;
-                        r_select = R_OWN;
+                        g_next = G_SOURCE;
+                        r_next = R_OWN;
                     end
                     K_UPDATE: begin
-                        g_select = G_FACTOR;
-                        r_select = R_SOURCE;
+                        g_next = G_FACTOR;
+                        r_next = R_SOURCE;
                     end
                     K_SOURCE: begin
-                        g_select = G_SCALAR;
-                        r_select = R_SOURCE;
+                        g_next = G_SCALAR;
+                        r_next = R_SOURCE;
                     end
                     K_OWN: begin
-                        g_select = G_SCALAR;
-                        r_select = R_OWN;
+                        g_next = G_SCALAR;
+                        r_next = R_OWN;
                     end
                     K_HOLD: begin
-                        g_select = G_SCALAR;
-                        r_select = R_HOLD;
+                        g_next = G_SCALAR;
+                        r_next = R_HOLD;
                     end
                     default: begin
-                        g_select = G_FACTOR;
-                        r_select = R_OWN;
+                        g_next = G_FACTOR;
+                        r_next = R_OWN;
                     end
                 endcase
-                result_active = 1'b1;
-                case (tag_kind[6])
+                active_next = 1'b1;
+                case (tag_kind[5])
                     K_STREAM: begin
-                        result_mode = tag_last[6] ? C_STORE : C_ACCUMULATE;
-                        result_zero = (tag_column[6] < {1'b0, order}) & lanes_above[index];
+                        mode_next = tag_last[5] ? C_STORE : C_ACCUMULATE;
+                        zero_next = (tag_column[5] < {1'b0, order}) & lanes_above[index];
                     end
                     K_INNER: begin
-                        result_mode = C_ACCUMULATE;
-                        result_zero = 1'b0;
+                        mode_next = C_ACCUMULATE;
+                        zero_next = 1'b0;
                     end
                     K_UPDATE: begin
-                        result_mode = C_UPDATE;
-                        result_zero = tag_zero[6];
+                        mode_next = C_UPDATE;
+                        zero_next = tag_zero[5];
                     end
                     K_OUTPUT: begin
-                        result_mode = C_OUTPUT;
-                        result_zero = ~order_mask[index];
+                        mode_next = C_OUTPUT;
+                        zero_next = ~order_mask[index];
                     end
                     default: begin
-                        result_active = 1'b0;
-                        result_mode   = C_ACCUMULATE;
-                        result_zero   = 1'b0;
+                        active_next = 1'b0;
+                        mode_next   = C_ACCUMULATE;
+                        zero_next   = 1'b0;
                     end
                 endcase
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    g_select      <= G_RING;
+                    r_select      <= R_STREAM;
+                    result_mode   <= C_ACCUMULATE;
+                    result_zero   <= 1'b0;
+                    result_first  <= 1'b0;
+                    result_enable <= 1'b0;
+                    source_select <= 2'd0;
+                end else begin
+                    g_select      <= g_next;
+                    r_select      <= r_next;
+                    result_mode   <= mode_next;
+                    result_zero   <= zero_next;
+                    result_first  <= tag_first[5];
+                    result_enable <= tag_valid[5] & tag_lanes[5][index] & active_next;
+                    source_select <= tag_source[1];
+                end
             end
 
             kittery_solver_ring u_ring (
                 .clk       (gated_clk),
                 .load      (tag_valid[2] & streaming & own_col),
                 .rotate    (tag_valid[2] & streaming & (tag_column[2] > index)),
-                .load_word (stream_word),
+                .load_word (stream_word[index]),
                 .head      (ring_head[index])
             );
 
@@ -406,7 +453,7 @@ module kittery_solver (
                 .g_select       (g_select),
                 .r_select       (r_select),
                 .ring_word      (ring_head[index]),
-                .stream_word    (stream_word),
+                .stream_word    (stream_word[index]),
                 .source_word    (source_word),
                 .scalar         (scalar),
                 .factor_load    (factor_load[index]),
@@ -418,9 +465,9 @@ module kittery_solver (
                 .shift_factor   (tag_kind[5] == K_UPDATE | tag_kind[5] == K_OUTPUT),
                 .product_re     (product_re[index]),
                 .product_im     (product_im[index]),
-                .result_enable  (tag_valid[6] & tag_lanes[6][index] & result_active),
+                .result_enable  (result_enable),
                 .result_mode    (result_mode),
-                .result_first   (tag_first[6]),
+                .result_first   (result_first),
                 .result_zero    (result_zero),
                 .sum_re         (sum_re[index]),
                 .sum_im         (sum_im[index]),
@@ -455,11 +502,20 @@ module kittery_solver (
 
     wire signed [25:0] trace_word = {{2{lane_write[tag_column[6][1:0]][47]}}, lane_write[tag_column[6][1:0]][47:24]};
 
+    // Each diagonal word is registered before it is added, so the loading
+    // follows the trace by one more cycle.
+    reg signed [25:0] trace_term;
+    reg               trace_add_q;
+    reg               trace_done_q;
+
     always @(posedge gated_clk) begin
+        if (trace_add) begin
+            trace_term <= trace_word;
+        end
         if (state == S_SKIP) begin
             trace <= 26'sd0;
-        end else if (trace_add) begin
-            trace <= trace + trace_word;
+        end else if (trace_add_q) begin
+            trace <= trace + trace_term;
         end
         if (load_now) begin
             loading <= trace[25] ? 24'd0 : {8'd0, trace[25:10]};
@@ -711,6 +767,8 @@ module kittery_solver (
             bs_commit       <= 1'b0;
             magnitude_clear <= 4'd0;
             pivot_write     <= 1'b0;
+            trace_add_q     <= 1'b0;
+            trace_done_q    <= 1'b0;
             load_now        <= 1'b0;
             pivot_now       <= 1'b0;
             norm_now        <= 1'b0;
@@ -749,8 +807,10 @@ module kittery_solver (
             sweep_lane[2]  <= sweep_lane[1];
 
             // Pivot reciprocals started from the pipeline
-            load_now  <= trace_done;
-            pivot_now <= load_now | pass_capture;
+            trace_add_q  <= trace_add;
+            trace_done_q <= trace_done;
+            load_now     <= trace_done_q;
+            pivot_now    <= load_now | pass_capture;
             if (pivot_now) begin
                 cordic_start   <= 1'b1;
                 cordic_root    <= 1'b0;
@@ -824,7 +884,7 @@ module kittery_solver (
 
                 // Pivot written back, loaded and floored
                 S_PIVOT_WRITE: begin
-                    if (!pivot_now && !cordic_start && !load_now) begin
+                    if (!pivot_now && !cordic_start && !load_now && !trace_done_q) begin
                         pivot_write <= 1'b1;
                         rank        <= rank | pivot_floored;
                         state       <= S_PIVOT_WAIT;

@@ -17,11 +17,13 @@ module kittery_tb;
     localparam POWER_ON_CYCLES = 10;
     localparam QUIET_CYCLES    = 400;
 
-    // Reset release takes two cycles of each clock. A beat offered as
-    // rst_n rises is taken at the fourth core edge, or the second in test mode.
-    localparam RELEASE_EDGES     = 2;
-    localparam FIRST_ACCEPT      = 4;
-    localparam TEST_FIRST_ACCEPT = 2;
+    // Reset release takes three core cycles and two tracker cycles. A beat
+    // offered as rst_n rises is taken at the fifth core edge, or the second
+    // in test mode.
+    localparam CORE_RELEASE_EDGES = 3;
+    localparam TRK_RELEASE_EDGES  = 2;
+    localparam FIRST_ACCEPT       = 5;
+    localparam TEST_FIRST_ACCEPT  = 2;
 
     // Throughput and latency limits, in core cycles. Report handshakes are
     // seen at tracker edges, up to 1.4 core cycles late.
@@ -368,8 +370,8 @@ module kittery_tb;
             reports_total      = 0;
             beats_total        = 0;
             beats_lost         = 0;
-            core_release_edges = RELEASE_EDGES;
-            trk_release_edges  = RELEASE_EDGES;
+            core_release_edges = CORE_RELEASE_EDGES;
+            trk_release_edges  = TRK_RELEASE_EDGES;
             header_count       = 0;
             header_second      = 0;
             header_last        = 0;
@@ -587,7 +589,7 @@ module kittery_tb;
 
         // Reset: tready low in reset and until release has passed
         if (!rst_n) begin
-            core_release_edges = test_segment ? 0 : RELEASE_EDGES;
+            core_release_edges = test_segment ? 0 : CORE_RELEASE_EDGES;
             if (core_cycle >= 2 && s_axis_tready !== 1'b0)
                 fail($sformatf("s_axis_tready is %b while the core is in reset", s_axis_tready));
         end else if (core_release_edges > 0) begin
@@ -728,7 +730,7 @@ module kittery_tb;
             segment_reports = 0;
             in_report = 1'b0;
             stalled = 1'b0;
-            trk_release_edges = test_segment ? 0 : RELEASE_EDGES;
+            trk_release_edges = test_segment ? 0 : TRK_RELEASE_EDGES;
             #0.1;
             if (s_axis_tready !== 1'b0)
                 fail("s_axis_tready did not fall at once on reset");
@@ -784,7 +786,7 @@ module kittery_tb;
 
         // Reset: tvalid low in reset and until release has passed
         if (!rst_n) begin
-            trk_release_edges = test_segment ? 0 : RELEASE_EDGES;
+            trk_release_edges = test_segment ? 0 : TRK_RELEASE_EDGES;
             stalled = 1'b0;
             if (trk_cycle >= 3 && m_axis_tvalid !== 1'b0)
                 fail($sformatf("m_axis_tvalid is %b while the tracker side is in reset",
