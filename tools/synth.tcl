@@ -53,6 +53,13 @@ set_keep_hierarchy -all -across
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Room for layout
+# Layout loses about a tenth of the period on wires and buffers across the
+# 4.8 mm die, which the estimate does not foresee, so synthesis times paths
+# 5% slower than the sign-off derate and keeps room for wires across the die.
+set_timing_derate -late 1.10
+set_layout_estimate -figures {margin_die 0.1}
+
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort high -stages $out_dir/stages
 report_results
