@@ -20,7 +20,7 @@ all: flow
 RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/stage_,clock.tcl global_route.tcl detail_route.tcl final.tcl eco.tcl)
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl fill.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) flow/lib/views.tcl,$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -90,7 +90,7 @@ $(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/6_detail_place.odb flow/kittery_doa/clo
 $(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_clock.odb flow/lib/stage_global_route.tcl
 	$$(call stage,$(1),global_route)
 
-$(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/8_global_route.odb flow/lib/stage_detail_route.tcl
+$(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/8_global_route.odb flow/lib/stage_detail_route.tcl flow/lib/fill.tcl
 	$$(call stage,$(1),detail_route)
 
 # Final database, DEF and GDS; the GDS pins are copied to the drawn metal
@@ -101,7 +101,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(FINAL_FROM) flow/lib/stage_final.tcl to
 	    -r scripts/gds_pins.py > $(BUILD)/$(1)/gds_pins.log 2>&1
 
 # Timing ECO on the routed database
-$(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl tools/layout.tcl
+$(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
 	$$(call stage,$(1),eco)
 
 $(BUILD)/$(1)/utilization.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/utilization.tcl scripts/regions.tcl

@@ -53,8 +53,9 @@ ff_n40C_1v95    ff, 1.95 V, -40 C       tt, 1.80 V, 25 C
 
 Each view is written in a layout session of its own, with one corner loaded,
 so that the fast timing model keeps its own clock-to-output delays. The
-parasitics are extracted with the RC rules of the flow's ECO stage. Those
-rules hold one process model, so the three SPEF files agree to rounding.
+parasitics are extracted with the kit's RC rules that sign-off pairs with
+each corner: maximum at ss_100C_1v60, nominal at tt_025C_1v80 and minimum
+at ff_n40C_1v95.
 
 The constraints are the sign-off modes, written out flat with the slow
 corner and its parasitics loaded. Their port delays refer to the clock pin

@@ -20,7 +20,7 @@ set regions [floorplan_regions]
 lassign [dict get $regions die] - - width height
 
 # Nets that a net reaches through the buffers and inverter pairs that repair
-# put on its wire
+# put on its wire, and through the test_mode gates of the scan outputs
 proc buffered_nets {net} {
     set found {}
     set queue [list $net]
@@ -35,6 +35,8 @@ proc buffered_nets {net} {
             if {[regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master]} {
                 lappend queue [[$inst findITerm Y] getNet]
             } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_[0-9]+$} $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }

@@ -93,19 +93,30 @@ proc place_block_pins {width height plan north_shift} {
 # Unit regions
 # The peak unit and the report port sit at the bay's north edge under the
 # report pins, near the lanes; left free, the placer draws them west to the
-# clock and reset pins. The core reset synchronizer, with the test bypass
-# that it drives, sits midway along the band, so that its release reaches
-# both die ends within a cycle. The tracker's reset synchronizer is left
-# free: rst_n must reach it within the crossing bound, which a box by the
-# report port broke, and its release has a whole tracker period.
+# clock and reset pins. The parser sits by the input pins; left free, its
+# state logic is drawn along the steering banks that it writes, 3.7 mm away.
+# The core reset synchronizer sits beside the reset pin, since rst_n has half
+# a period to reach it. The release register that resets the units and the
+# slice that carries the parser's steering writes to the banks sit midway
+# along the band, so that each hop spans half the die. The tracker's
+# reset synchronizer is left free: its input has a whole core period and its
+# release a whole tracker period.
 proc place_unit_regions {width height plan north_shift} {
-    global report_region core_margin_y
+    global report_region core_margin_y band_halo parser_depth
     lassign $report_region region_width region_depth
     set top [expr {$height - $north_shift - $core_margin_y}]
     set centre [expr {([dict get $plan bay_west] + $width) / 2}]
     set box [list [expr {$centre - $region_width / 2}] [expr {$top - $region_depth}] [expr {$centre + $region_width / 2}] $top]
     set report [unit_region report [instances_named {u_report.* u_peak.*}] $box]
 
+    # Core reset synchronizer, beside the reset pin
+    set pin [[[block] findBTerm rst_n] getBBox]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set x [microns [[[block] getCoreArea] xMin]]
+    set box [list $x [expr {$y - 20}] [expr {$x + 40}] [expr {$y + 20}]]
+    set reset [unit_region reset [instances_named {u_rst_core.*}] $box]
+
+    # Reset release register and steering write slice, midway along the band
     set south_top 0.0
     set north_bottom $height
     foreach item [dict get $plan placed] {
@@ -119,10 +130,16 @@ proc place_unit_regions {width height plan north_shift} {
     }
     set x [expr {$width / 2}]
     set y [expr {($south_top + $north_bottom) / 2}]
-    set core_sync [instances_named {u_rst_core.*}]
     set box [list [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]]
-    set reset [unit_region reset [concat $core_sync [loads_of $core_sync]] $box]
-    puts "regions: $report cells by the report pins, $reset in the core reset region"
+    set middle [unit_region middle [instances_named {u_rst_relay.* u_st_slice.*}] $box]
+
+    # Parser, beside the input pins in the gap west of the steering banks
+    set core [[block] getCoreArea]
+    set x [microns [$core xMin]]
+    set y [microns [$core yMin]]
+    set box [list $x $y [expr {[dict get $plan input_gap] - $band_halo}] [expr {$y + $parser_depth}]]
+    set parser [unit_region parser [instances_named {u_parser.*}] $box]
+    puts "regions: $report cells by the report pins, $reset by the reset pin, $middle in the middle, $parser by the input pins"
 }
 
 # Revision 1 takes the outline from the cells and keeps its whole height.

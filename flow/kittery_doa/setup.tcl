@@ -57,6 +57,9 @@ set tap_distance    14
 # Region of the peak unit and report port, width and depth
 set report_region   {900.0 330.0}
 
+# Depth of the parser's region above the south edge
+set parser_depth    300.0
+
 # Decap and fill, largest first
 set decap_cells     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells      {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -105,3 +105,23 @@ proc unit_region {name insts box} {
     }
     return [llength $insts]
 }
+
+# Regions guide global placement alone. The repairs put each new buffer in
+# its driver's group, where legalization would then draw it back inside the
+# box, far from the wire that it serves, so the groups are dissolved once the
+# cells are spread.
+proc release_regions {} {
+    set count 0
+    foreach group [[block] getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+            incr count
+        }
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+    }
+    puts "regions: $count cells released"
+}

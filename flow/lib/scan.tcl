@@ -191,7 +191,9 @@ proc stitch_chains {chains main_clock column} {
         }
 
         # The chain's last output drives its scan output port in place of the
-        # tie cell that held it low.
+        # tie cell that held it low, through an AND with test_mode. The chains
+        # end on datapath flops without reset, so the port is held low in
+        # functional mode, as in the RTL.
         set port [$block findBTerm scan_out\[$chain\]]
         set tied [$port getNet]
         foreach pin [$tied getITerms] {
@@ -201,8 +203,12 @@ proc stitch_chains {chains main_clock column} {
                 odb::dbInst_destroy $tie
             }
         }
-        $port connect $previous
-        odb::dbNet_destroy $tied
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] scan_out_gate_$chain]
+        $gate setLocation {*}[$last getLocation]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+        [$gate findITerm X] connect $tied
         lappend lengths [llength $flops]
         incr chain
     }

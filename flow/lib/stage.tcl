@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
-foreach part {kit outline rows pins power scan report} {
+foreach part {kit outline rows pins power scan report fill} {
     source $flow_dir/$part.tcl
 }
 source $env(BLOCK_DIR)/setup.tcl

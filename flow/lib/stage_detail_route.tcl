@@ -9,7 +9,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Decap and fill go in before the router, so that it routes round them.
-filler_placement [concat $decap_cells $fill_cells]
+place_fill $decap_cells $fill_cells
 global_connect
 check_placement -verbose
 

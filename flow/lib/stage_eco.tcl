@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 eco_round
 report_placed_timing eco
 

@@ -13,5 +13,6 @@ set_repair_limits
 buffer_ports -inputs -outputs
 repair_design
 report_placed_timing global_place
+release_regions
 
 save_stage $build_dir 4_global_place

@@ -25,8 +25,10 @@ foreach master $sram_masters {
 read_db $build_dir/final.odb
 
 # Parasitics
+# Each corner takes the kit's RC rules that sign-off pairs with it.
 if {[info exists env(VIEW_SPEF)]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    extract_parasitics -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
     write_spef $env(VIEW_SPEF)
 }
 

@@ -76,8 +76,9 @@ proc is_scan_flop {name} {
     return [regexp {^(sdf|sedf)} $kind($name)]
 }
 
-# Scan stages that a net reaches through buffers and inverters: flop scan
-# inputs, lockup latch inputs and scan outputs, each with its polarity
+# Scan stages that a net reaches through buffers, inverters and the scan
+# output gates: flop scan inputs, lockup latch inputs and scan outputs, each
+# with its polarity
 proc stops {net invert} {
     global loads kind passing pins
     set found {}
@@ -90,6 +91,8 @@ proc stops {net invert} {
             lappend found [list $name SCD $invert]
         } elseif {$kind($name) eq "dlxtn" && $pin eq "D"} {
             lappend found [list $name D $invert]
+        } elseif {[string match scan_out_gate_* $name] && $pin eq "A"} {
+            lappend found {*}[stops [dict get $pins($name) X] $invert]
         } elseif {[dict exists $passing $kind($name)]} {
             lassign [dict get $passing $kind($name)] input output inverting
             if {$pin ne $input} continue
