@@ -144,15 +144,23 @@ The band is 322.5 um high in revision 1 and 268.1 um in revision 2. The bay
 keeps its height in revision 2, since the north row and the north edge move
 together.
 
-Two unit regions guide the placer. The peak unit and the report port are
-held to a box 900 um wide and 330 um deep at the bay's north edge, centred
-under the report pins; left free, the placer drew them west to the clock and
-reset pins, 3.5 mm from the lanes that feed them. The core reset
-synchronizer and the test bypass that it drives are held to a 40 um box
-midway along the band, so that the release reaches both die ends within a
-cycle. The tracker reset synchronizer is left to the placer, which keeps it
-within the crossing bound from rst_n; its release has a whole tracker period
-to reach the report port. Other cells may share both boxes.
+Four regions guide global placement. The peak unit and the report port
+are held to a box 900 um wide and 330 um deep at the bay's north edge,
+centred under the report pins; left free, the placer drew them west to the
+clock and reset pins, 3.5 mm from the lanes that feed them. The parser is
+held to the input gap, 300 um deep, by the input pins; left free, its state
+logic was drawn along the steering banks that it writes and spread over
+3.7 mm. The core reset synchronizer is held to a 40 um box beside the reset
+pin, since rst_n has half a period to reach it. The reset release register
+and the steering write slice are held to a 40 um box midway along the band,
+so that the release and the parser's steering writes cross the die in two
+hops of about 2.4 mm each. The tracker reset synchronizer is left to the
+placer, which keeps it within the crossing bound; its release has a whole
+tracker period to reach the report port. Other cells may share the boxes.
+
+The regions are dissolved after global placement. The repairs put each new
+buffer into its driver's group, and legalization then drew it back into the
+box, far from the wire that it was to drive.
 
 4. Pins
 =======

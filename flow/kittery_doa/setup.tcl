@@ -65,7 +65,10 @@ set decap_cells     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_f
 set fill_cells      {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Placement
-set place_density   0.55
+# A target density a little over the utilization keeps each unit's cells
+# together: at 0.55 the solver's lanes spread over most of the band, at
+# 0.68 the lanes of the scan unit congested.
+set place_density   0.60
 set max_fanout      20
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 

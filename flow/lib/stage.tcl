@@ -19,3 +19,8 @@ proc block_file {name} {
 }
 set build_dir $env(BUILD_DIR)
 set_thread_count $env(THREADS)
+
+# High effort adds rounds to setup repair and places new logic again. At
+# global route it left -0.09 ns where normal effort left -0.74 ns, and the
+# whole layout of revision 1 takes about five minutes at seven threads.
+set_effort high
