@@ -77,171 +77,171 @@ reason = "lockup latches where a scan chain passes between clk and trk_clk"
 [power]
 sources.VDD = [
     ["met5", 1.00, 1120.64],
-    ["met5", 4807.84, 1120.64],
+    ["met5", 4818.88, 1120.64],
     ["met5", 1.00, 1093.44],
-    ["met5", 4807.84, 1093.44],
+    ["met5", 4818.88, 1093.44],
     ["met5", 1.00, 1066.24],
-    ["met5", 4807.84, 1066.24],
+    ["met5", 4818.88, 1066.24],
     ["met5", 1.00, 1039.04],
-    ["met5", 4807.84, 1039.04],
+    ["met5", 4818.88, 1039.04],
     ["met5", 1.00, 1011.84],
-    ["met5", 4807.84, 1011.84],
+    ["met5", 4818.88, 1011.84],
     ["met5", 1.00, 984.64],
-    ["met5", 4807.84, 984.64],
+    ["met5", 4818.88, 984.64],
     ["met5", 1.00, 957.44],
-    ["met5", 4807.84, 957.44],
+    ["met5", 4818.88, 957.44],
     ["met5", 1.00, 930.24],
-    ["met5", 4807.84, 930.24],
+    ["met5", 4818.88, 930.24],
     ["met5", 1.00, 903.04],
-    ["met5", 4807.84, 903.04],
+    ["met5", 4818.88, 903.04],
     ["met5", 1.00, 875.84],
-    ["met5", 4807.84, 875.84],
+    ["met5", 4818.88, 875.84],
     ["met5", 1.00, 848.64],
-    ["met5", 4807.84, 848.64],
+    ["met5", 4818.88, 848.64],
     ["met5", 1.00, 821.44],
-    ["met5", 4807.84, 821.44],
+    ["met5", 4818.88, 821.44],
     ["met5", 1.00, 794.24],
-    ["met5", 4807.84, 794.24],
+    ["met5", 4818.88, 794.24],
     ["met5", 1.00, 767.04],
-    ["met5", 4807.84, 767.04],
+    ["met5", 4818.88, 767.04],
     ["met5", 1.00, 739.84],
-    ["met5", 4807.84, 739.84],
+    ["met5", 4818.88, 739.84],
     ["met5", 1.00, 712.64],
-    ["met5", 4807.84, 712.64],
+    ["met5", 4818.88, 712.64],
     ["met5", 1.00, 685.44],
-    ["met5", 4807.84, 685.44],
+    ["met5", 4818.88, 685.44],
     ["met5", 1.00, 658.24],
-    ["met5", 4807.84, 658.24],
+    ["met5", 4818.88, 658.24],
     ["met5", 1.00, 631.04],
-    ["met5", 4807.84, 631.04],
+    ["met5", 4818.88, 631.04],
     ["met5", 1.00, 603.84],
-    ["met5", 4807.84, 603.84],
+    ["met5", 4818.88, 603.84],
     ["met5", 1.00, 576.64],
-    ["met5", 4807.84, 576.64],
+    ["met5", 4818.88, 576.64],
     ["met5", 1.00, 549.44],
-    ["met5", 4807.84, 549.44],
+    ["met5", 4818.88, 549.44],
     ["met5", 1.00, 522.24],
-    ["met5", 4807.84, 522.24],
+    ["met5", 4818.88, 522.24],
     ["met5", 1.00, 495.04],
-    ["met5", 4807.84, 495.04],
+    ["met5", 4818.88, 495.04],
     ["met5", 1.00, 467.84],
-    ["met5", 4807.84, 467.84],
+    ["met5", 4818.88, 467.84],
     ["met5", 1.00, 440.64],
-    ["met5", 4807.84, 440.64],
+    ["met5", 4818.88, 440.64],
     ["met5", 1.00, 413.44],
-    ["met5", 4807.84, 413.44],
+    ["met5", 4818.88, 413.44],
     ["met5", 1.00, 386.24],
-    ["met5", 4807.84, 386.24],
+    ["met5", 4818.88, 386.24],
     ["met5", 1.00, 359.04],
-    ["met5", 4807.84, 359.04],
+    ["met5", 4818.88, 359.04],
     ["met5", 1.00, 331.84],
-    ["met5", 4807.84, 331.84],
+    ["met5", 4818.88, 331.84],
     ["met5", 1.00, 304.64],
-    ["met5", 4807.84, 304.64],
+    ["met5", 4818.88, 304.64],
     ["met5", 1.00, 277.44],
-    ["met5", 4807.84, 277.44],
+    ["met5", 4818.88, 277.44],
     ["met5", 1.00, 250.24],
-    ["met5", 4807.84, 250.24],
+    ["met5", 4818.88, 250.24],
     ["met5", 1.00, 223.04],
-    ["met5", 4807.84, 223.04],
+    ["met5", 4818.88, 223.04],
     ["met5", 1.00, 195.84],
-    ["met5", 4807.84, 195.84],
+    ["met5", 4818.88, 195.84],
     ["met5", 1.00, 168.64],
-    ["met5", 4807.84, 168.64],
+    ["met5", 4818.88, 168.64],
     ["met5", 1.00, 141.44],
-    ["met5", 4807.84, 141.44],
+    ["met5", 4818.88, 141.44],
     ["met5", 1.00, 114.24],
-    ["met5", 4807.84, 114.24],
+    ["met5", 4818.88, 114.24],
     ["met5", 1.00, 87.04],
-    ["met5", 4807.84, 87.04],
+    ["met5", 4818.88, 87.04],
     ["met5", 1.00, 59.84],
-    ["met5", 4807.84, 59.84],
+    ["met5", 4818.88, 59.84],
     ["met5", 1.00, 32.64],
-    ["met5", 4807.84, 32.64],
+    ["met5", 4818.88, 32.64],
 ]
 sources.VSS = [
     ["met5", 1.00, 1134.24],
-    ["met5", 4807.84, 1134.24],
+    ["met5", 4818.88, 1134.24],
     ["met5", 1.00, 1107.04],
-    ["met5", 4807.84, 1107.04],
+    ["met5", 4818.88, 1107.04],
     ["met5", 1.00, 1079.84],
-    ["met5", 4807.84, 1079.84],
+    ["met5", 4818.88, 1079.84],
     ["met5", 1.00, 1052.64],
-    ["met5", 4807.84, 1052.64],
+    ["met5", 4818.88, 1052.64],
     ["met5", 1.00, 1025.44],
-    ["met5", 4807.84, 1025.44],
+    ["met5", 4818.88, 1025.44],
     ["met5", 1.00, 998.24],
-    ["met5", 4807.84, 998.24],
+    ["met5", 4818.88, 998.24],
     ["met5", 1.00, 971.04],
-    ["met5", 4807.84, 971.04],
+    ["met5", 4818.88, 971.04],
     ["met5", 1.00, 943.84],
-    ["met5", 4807.84, 943.84],
+    ["met5", 4818.88, 943.84],
     ["met5", 1.00, 916.64],
-    ["met5", 4807.84, 916.64],
+    ["met5", 4818.88, 916.64],
     ["met5", 1.00, 889.44],
-    ["met5", 4807.84, 889.44],
+    ["met5", 4818.88, 889.44],
     ["met5", 1.00, 862.24],
-    ["met5", 4807.84, 862.24],
+    ["met5", 4818.88, 862.24],
     ["met5", 1.00, 835.04],
-    ["met5", 4807.84, 835.04],
+    ["met5", 4818.88, 835.04],
     ["met5", 1.00, 807.84],
-    ["met5", 4807.84, 807.84],
+    ["met5", 4818.88, 807.84],
     ["met5", 1.00, 780.64],
-    ["met5", 4807.84, 780.64],
+    ["met5", 4818.88, 780.64],
     ["met5", 1.00, 753.44],
-    ["met5", 4807.84, 753.44],
+    ["met5", 4818.88, 753.44],
     ["met5", 1.00, 726.24],
-    ["met5", 4807.84, 726.24],
+    ["met5", 4818.88, 726.24],
     ["met5", 1.00, 699.04],
-    ["met5", 4807.84, 699.04],
+    ["met5", 4818.88, 699.04],
     ["met5", 1.00, 671.84],
-    ["met5", 4807.84, 671.84],
+    ["met5", 4818.88, 671.84],
     ["met5", 1.00, 644.64],
-    ["met5", 4807.84, 644.64],
+    ["met5", 4818.88, 644.64],
     ["met5", 1.00, 617.44],
-    ["met5", 4807.84, 617.44],
+    ["met5", 4818.88, 617.44],
     ["met5", 1.00, 590.24],
-    ["met5", 4807.84, 590.24],
+    ["met5", 4818.88, 590.24],
     ["met5", 1.00, 563.04],
-    ["met5", 4807.84, 563.04],
+    ["met5", 4818.88, 563.04],
     ["met5", 1.00, 535.84],
-    ["met5", 4807.84, 535.84],
+    ["met5", 4818.88, 535.84],
     ["met5", 1.00, 508.64],
-    ["met5", 4807.84, 508.64],
+    ["met5", 4818.88, 508.64],
     ["met5", 1.00, 481.44],
-    ["met5", 4807.84, 481.44],
+    ["met5", 4818.88, 481.44],
     ["met5", 1.00, 454.24],
-    ["met5", 4807.84, 454.24],
+    ["met5", 4818.88, 454.24],
     ["met5", 1.00, 427.04],
-    ["met5", 4807.84, 427.04],
+    ["met5", 4818.88, 427.04],
     ["met5", 1.00, 399.84],
-    ["met5", 4807.84, 399.84],
+    ["met5", 4818.88, 399.84],
     ["met5", 1.00, 372.64],
-    ["met5", 4807.84, 372.64],
+    ["met5", 4818.88, 372.64],
     ["met5", 1.00, 345.44],
-    ["met5", 4807.84, 345.44],
+    ["met5", 4818.88, 345.44],
     ["met5", 1.00, 318.24],
-    ["met5", 4807.84, 318.24],
+    ["met5", 4818.88, 318.24],
     ["met5", 1.00, 291.04],
-    ["met5", 4807.84, 291.04],
+    ["met5", 4818.88, 291.04],
     ["met5", 1.00, 263.84],
-    ["met5", 4807.84, 263.84],
+    ["met5", 4818.88, 263.84],
     ["met5", 1.00, 236.64],
-    ["met5", 4807.84, 236.64],
+    ["met5", 4818.88, 236.64],
     ["met5", 1.00, 209.44],
-    ["met5", 4807.84, 209.44],
+    ["met5", 4818.88, 209.44],
     ["met5", 1.00, 182.24],
-    ["met5", 4807.84, 182.24],
+    ["met5", 4818.88, 182.24],
     ["met5", 1.00, 155.04],
-    ["met5", 4807.84, 155.04],
+    ["met5", 4818.88, 155.04],
     ["met5", 1.00, 127.84],
-    ["met5", 4807.84, 127.84],
+    ["met5", 4818.88, 127.84],
     ["met5", 1.00, 100.64],
-    ["met5", 4807.84, 100.64],
+    ["met5", 4818.88, 100.64],
     ["met5", 1.00, 73.44],
-    ["met5", 4807.84, 73.44],
+    ["met5", 4818.88, 73.44],
     ["met5", 1.00, 46.24],
-    ["met5", 4807.84, 46.24],
+    ["met5", 4818.88, 46.24],
     ["met5", 1.00, 19.04],
-    ["met5", 4807.84, 19.04],
+    ["met5", 4818.88, 19.04],
 ]
