@@ -293,7 +293,7 @@ Mutant                             Outcome
 ================================== ===========================================
 Core reset synchronizer ignores    Caught by the reset run. In its test-mode
 test_mode                          segment the first beat is accepted at the
-                                   fourth core edge instead of the second.
+                                   fifth core edge instead of the second.
 Basis store write pointer held on  Caught by the throughput check. The store
 buffer 1                           becomes single-buffered, so the solver
                                    waits for the lanes, and the workload takes

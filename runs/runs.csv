@@ -20,3 +20,6 @@ r09,kittery_doa_r2,lanes 1 high effort (87025 cells),clock tree,flow,-0.477,-34.
 r09,kittery_doa_r2,lanes 1 high effort (87025 cells),global route,flow,-3.021,-2258.970,0.045,0,45102,not routed,,r09_first_route.rst
 r09,kittery_doa,lanes 1 high effort (87025 cells),sign-off,func and shift,-0.576,-90.790,0.085,,,0 (router; deck not finished),1548396,r09_first_route.rst
 r10,kittery_doa,lanes 1 high effort (87025 cells),sign-off drc only,,,,,,,53 (npc.2),,r10_drc_deck.rst
+r11,kittery_doa,new RTL density 0.55 (83431 cells),sign-off slack only,func and shift,-0.744,-234.2,0.092,,,,,r11_closure.rst
+r11,kittery_doa,margin density 0.60 (87302 cells),sign-off slack only,func and shift,-0.226,-2.975,0.104,,,,,r11_closure.rst
+r11,kittery_doa,margin density 0.60 high effort (87302 cells),sign-off slack only,func and shift,0.137,0.000,0.107,,,,,r11_closure.rst
