@@ -63,9 +63,15 @@ lock, design, bench, coverage and mutant checks passed on the RTL of commit
 ``3dbd7de`` less the solver's last change (stream copies, source select,
 result_first), with three survivors.
 
-4. Unchecked
+4. Whole sign-off run
+=====================
+
+The whole run of the final layout (``--record``, excerpt in
+``r11_signoff_report.txt``) met setup (+0.093 ns), hold (+0.107 ns) and
+recovery, and passed 26 checks. It failed slew at ss on 15 pins (worst
+0.746 ns) and the DRC deck on 32 npc.2 markers.
+
+5. Unchecked
 ============
 
-The whole sign-off run of the final layout, the DRC deck on it, eqcheck on
-its netlists and revision 2's routing were not finished when this record
-was written.
+eqcheck on the final layout's netlists and revision 2's routing.
