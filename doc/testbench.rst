@@ -285,8 +285,9 @@ have not been made yet.
 ==========
 
 Sign-off's mutation check runs every bench run on each mutant of its draw.
-Four mutants of the draw survived an earlier version of the bench. Two are
-now caught, and two change no port behaviour. They are as follows.
+Five mutants of the draws seen so far survived the bench. Four of them
+survived an earlier version of the bench, and two of those are now caught.
+The other three change no port behaviour. They are as follows.
 
 ================================== ===========================================
 Mutant                             Outcome
@@ -303,6 +304,8 @@ of solver row 0 taken from the
 inverted sign
 Solver loads cordic_odd without    No port behaviour changes (section 8.2).
 waiting for norm_ready
+Solver lane 0 result stage         No port behaviour changes (section 8.3).
+enabled for every tag of the lane
 ================================== ===========================================
 
 8.1 Row 0 magnitude
@@ -341,3 +344,41 @@ square root starts only on the edge that leaves S_NORM_WAIT with norm_ready
 set, where both designs load the same value, and its first cycle falls in
 S_FACTOR or S_SCALE, where neither design changes cordic_odd. The extra loads
 therefore reach no register that an output depends on.
+
+8.3 Lane 0 result enable
+------------------------
+
+The mutant enables the result stage of solver lane 0 for every valid tag
+that includes the lane. The factor-product tags, which leave the
+accumulators alone in the design, then add their product to lane 0's
+accumulator. Lane 0 is among the lanes of the factor products of every back
+substitution step and of the scale pass. It is never among those of an
+elimination step, which are lanes k + 1 to K - 1, or of a Gram-Schmidt step,
+which are the lanes after the step.
+
+The accumulator of lane 0 is read only by the lane's next accumulate or
+store that does not start a sum, and as the norm q_0 after the twelfth inner
+product of Gram-Schmidt step 0. The normalizer reads accumulators only for
+the rows after the step, never lane 0. Update and output results are formed
+from the old row word or from zero, and the pivots and the trace are taken
+from stream stores and updates. The passes are separated by the drain of the
+pipeline, so no other tag falls between them.
+
+After back substitution, the next result of lane 0 is the first inner
+product of Gram-Schmidt step 0, which starts a new sum. After the scale pass
+come the output pass, which neither reads nor writes the accumulator, and
+then the next detection's stream, whose first word starts a new sum. Error
+detections issue no tags, and a reset leaves every tag invalid, so the next
+result of lane 0 is again the first word of a stream. Every extra term is
+therefore overwritten before it is read.
+
+The twelve runs of section 5 and the solver's unit testbench (Kittery-DOA
+solver, section 7) pass on the mutant in Verilator at L = 1. A copy of the
+mutant was also run with a monitor that marks lane 0's accumulator after
+each extra enable, clears the mark on a result that starts a sum, and counts
+reads of a marked accumulator. Over the twelve runs it saw 698 extra enables
+and 428 marks cleared, 211 by a first inner product and 217 by a first
+stream word. Over each of the two runs of the unit testbench it saw 177 and
+124 (56 and 68). It counted no read of a marked accumulator. The same
+monitor counted 39 such reads in the unit testbench when the inner products
+were made to continue the previous sum, which shows that it can fail.
