@@ -117,10 +117,80 @@ proc lockup_latch {name from_flop} {
     return $latch
 }
 
-# Stitch the scan flops into chains of equal length by location. Chains start
-# and end on the main clock; the other clock's flops form one run inside the
-# chain nearest to them, between two lockup latches. No chain ends on the
-# first stage of a synchronizer.
+# Flops shared out among chains column by column, so that every chain runs
+# the whole length of the die: within each column, the flops in order of
+# height go to the chains from the lowest to the highest, each taking its
+# share of what it still needs. Each chain then loops: out to the east
+# through the upper half of its flops in each column, and back to the west
+# through the lower half, so that both its ends lie near the scan ports on
+# the west edge. Returns one ordered list of flops for each chain.
+proc loop_chains {flops needs column} {
+    set columns {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        dict lappend columns [expr {int($x / $column)}] [list $inst $y]
+    }
+    set left [llength $flops]
+    set chains [llength $needs]
+    set parts [lrepeat $chains {}]
+    foreach index [lsort -integer [dict keys $columns]] {
+        set members [lsort -integer -index 1 [dict get $columns $index]]
+        set count [llength $members]
+        # Largest remainders: each chain's share of this column by its need
+        set shares {}
+        set given 0
+        set fractions {}
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set ideal [expr {double([lindex $needs $chain]) * $count / $left}]
+            lappend shares [expr {int($ideal)}]
+            incr given [expr {int($ideal)}]
+            lappend fractions [list $chain [expr {$ideal - int($ideal)}]]
+        }
+        foreach item [lrange [lsort -real -decreasing -index 1 $fractions] 0 [expr {$count - $given - 1}]] {
+            lset shares [lindex $item 0] [expr {[lindex $shares [lindex $item 0]] + 1}]
+        }
+        set low 0
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set share [lindex $shares $chain]
+            set part [lmap item [lrange $members $low [expr {$low + $share - 1}]] { lindex $item 0 }]
+            set half [expr {$share / 2}]
+            set out [lrange $part $half end]
+            set back [lrange $part 0 $half-1]
+            if {$index % 2} {
+                set out [lreverse $out]
+            } else {
+                set back [lreverse $back]
+            }
+            set lists [lindex $parts $chain]
+            lappend lists [list $index $out $back]
+            lset parts $chain $lists
+            lset needs $chain [expr {[lindex $needs $chain] - $share}]
+            incr low $share
+        }
+        incr left -$count
+    }
+    set orders {}
+    foreach lists $parts {
+        set out {}
+        set back {}
+        foreach item $lists {
+            lassign $item index part_out part_back
+            lappend out {*}$part_out
+            set back [concat $part_back $back]
+        }
+        lappend orders [concat $out $back]
+    }
+    return $orders
+}
+
+# Stitch the scan flops into chains of equal length by location. The scan
+# ports all stand on the west edge, so each chain loops the length of the
+# die and back (loop_chains). Chains cut from one serpentine across the die
+# ended up to 4.2 mm from their scan_out pins, and those wires, routed
+# round the macros at twice their length, broke the slew limit at the slow
+# corner. Chains start and end on the main clock; the other clock's flops
+# form one run inside the chain at the height of their middle, between two
+# lockup latches. No chain ends on the first stage of a synchronizer.
 proc stitch_chains {chains main_clock column} {
     set block [block]
     set main {}
@@ -133,41 +203,49 @@ proc stitch_chains {chains main_clock column} {
             lappend other $inst
         }
     }
-    set main [serpentine $main [dbu $column]]
-    set other [serpentine $other [dbu $column]]
+    set column [dbu $column]
     set total [expr {[llength $main] + [llength $other]}]
-    set bounds {}
-    for {set chain 0} {$chain <= $chains} {incr chain} {
-        lappend bounds [expr {round($chain * double($total) / $chains)}]
+    set counts {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend counts [expr {round(($chain + 1) * double($total) / $chains) - round($chain * double($total) / $chains)}]
     }
 
-    # The other clock's run goes where the main order passes nearest to its
-    # middle, but wholly inside one chain.
-    set place 0
+    # The chain at the height of the other clock's middle gives up as many
+    # of the main clock's flops as the run has.
+    set host 0
     if {[llength $other]} {
+        set other [serpentine $other $column]
         lassign [[lindex $other [expr {[llength $other] / 2}]] getLocation] cx cy
+        set heights [lsort -integer [lmap inst $main { lindex [$inst getLocation] 1 }]]
+        set below 0
+        foreach y $heights { if {$y < $cy} { incr below } }
+        set host [expr {min($chains - 1, $below * $chains / [llength $main])}]
+    }
+    set needs $counts
+    lset needs $host [expr {[lindex $counts $host] - [llength $other]}]
+    set loops [loop_chains $main $needs $column]
+
+    # The run goes where the host's loop passes nearest to its middle, away
+    # from the loop's ends.
+    if {[llength $other]} {
+        set loop [lindex $loops $host]
         set best ""
-        for {set index 1} {$index < [llength $main]} {incr index} {
-            set inside 0
-            foreach low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
-                if {$index > $low + 1 && $index + [llength $other] < $high - 1} { set inside 1 }
-            }
-            if {!$inside} continue
-            lassign [[lindex $main $index] getLocation] x y
+        set place 2
+        for {set index 2} {$index < [llength $loop] - 2} {incr index} {
+            lassign [[lindex $loop $index] getLocation] x y
             set distance [expr {abs($x - $cx) + abs($y - $cy)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
                 set place $index
             }
         }
+        lset loops $host [concat [lrange $loop 0 $place-1] $other [lrange $loop $place end]]
     }
-    set order [concat [lrange $main 0 $place-1] $other [lrange $main $place end]]
 
     set latches 0
     set lengths {}
     set chain 0
-    foreach low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
-        set flops [lrange $order $low $high-1]
+    foreach flops $loops {
         set tail [lindex $flops end]
         if {[string match *stage1* [$tail getName]]} {
             set flops [lreplace $flops end-1 end $tail [lindex $flops end-1]]
