@@ -57,13 +57,27 @@ proc open_stage {build_dir stage {constraints 1}} {
     read_physical $build_dir/views
     read_timing $build_dir/views
     # Probe cells carry metal on every layer; the low-power cells need
-    # supplies that this block does not have.
-    set_dont_use [get_lib_cells {*/*probe* */*lpflow*}]
+    # supplies that this block does not have. and2_0's NPC shapes break
+    # npc.2 against the cell beside it (all 32 markers of the r11 layout).
+    set_dont_use [get_lib_cells {*/*probe* */*lpflow* */sky130_fd_sc_hd__and2_0}]
     read_db $build_dir/$stage.odb
     if {$constraints} {
         read_sdc $sdc_file
     }
     set_wires
+}
+
+# Every instance of one master swapped for another of the same footprint
+proc swap_masters {from to} {
+    set master [[ord::get_db] findMaster $to]
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $from} {
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    puts "swap_masters: $count $from swapped for $to"
 }
 
 proc save_stage {build_dir stage} {

@@ -10,6 +10,10 @@ read_verilog $env(NETLIST)
 link_design $design
 read_sdc $sdc_file
 
+# and2_0's NPC shapes break npc.2 against the cell beside it (all 32
+# markers of the r11 layout); and2_1 has its footprint and pins.
+swap_masters sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
+
 # Outline
 set synthesized [cell_area]
 set scan [scan_growth]
