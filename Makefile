@@ -20,7 +20,7 @@ all: flow
 RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl fill.tcl)
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl fill.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) flow/lib/views.tcl,$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -29,8 +29,8 @@ SRAM_LEF   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 REVISIONS  := kittery_doa kittery_doa_r2
 
 # The routed stage that the final database, DEF and GDS are written from:
-# the timing ECO on the routed database
-FINAL_FROM := 10_eco.odb
+# the timing ECO on the routed database and its limit repair in shift mode
+FINAL_FROM := 11_shift_eco.odb
 SYNTH_DIR  := $(BUILD)/kittery_doa
 
 flow: layout reports pictures
@@ -100,9 +100,12 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(FINAL_FROM) flow/lib/stage_final.tcl to
 	klayout -zz -rd input=$(BUILD)/$(1)/final_streamed.gds -rd output=$(BUILD)/$(1)/final.gds \
 	    -r scripts/gds_pins.py > $(BUILD)/$(1)/gds_pins.log 2>&1
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database, then limit repair in shift mode
 $(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
 	$$(call stage,$(1),eco)
+
+$(BUILD)/$(1)/11_shift_eco.odb: $(BUILD)/$(1)/10_eco.odb flow/lib/stage_shift_eco.tcl constraints/kittery_doa_shift.sdc
+	$$(call stage,$(1),shift_eco)
 
 $(BUILD)/$(1)/utilization.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/utilization.tcl scripts/regions.tcl
 	$$(call layout_script,$(1),6_detail_place,utilization,$$@)

@@ -48,7 +48,7 @@ $(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqche
 # the scan outputs taken off. The placed netlist is proved against the RTL,
 # guided by the synthesis stages, and the netlist of the last stage of the
 # flow that exists against the placed one, register by register.
-EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco final
+EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco final
 eqcheck_database = $(lastword $(BUILD)/$(1)/6_detail_place.odb \
     $(wildcard $(foreach stage,$(EQCHECK_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 

@@ -6,6 +6,7 @@
 set design          kittery_doa
 set revision        kittery_doa
 set sdc_file        constraints/kittery_doa_func.sdc
+set shift_sdc_file  constraints/kittery_doa_shift.sdc
 
 # Layers
 # Signals stay on met1 to met4; met5 carries the power grid alone.

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # 0.5 ns.
 set_max_transition 0.42 [current_design]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-eco_round
+eco_round $eco_rounds {}
 report_placed_timing eco
 
 save_stage $build_dir 10_eco
