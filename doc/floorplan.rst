@@ -254,13 +254,18 @@ die. The deep tree costs setup through the 5% derate on the branches that
 launch and capture paths do not share (0.16 ns on the worst path).
 
 Every flop becomes its scan twin after the floorplan, with SCE on
-``scan_en``. After global placement the flops are stitched into eight chains
-through 60 um columns of the die, up one column and down the next. The 88
-trk_clk flops form one run inside the chain that passes nearest to them,
-with a lockup latch (dlxtn_1, open while the launching clock is low) at
-each change of clock, so every chain starts and ends on a clk flop. No chain
-ends on a synchronizer's first stage. The chains are 2625 or 2626 flops
-long.
+``scan_en``. After global placement the flops are stitched into eight
+chains. All scan ports stand on the west edge, so each chain loops: the
+flops of every 60 um column are shared out among the chains by height, and
+each chain runs east through the upper half of its share of each column
+and back west through the lower half. Every chain then starts and ends
+within 240 um of the west edge; chains cut from one serpentine across the
+die ended up to 4.2 mm from their scan_out pins, and those wires broke the
+slew limit (run record r12). The 88 trk_clk flops form one run inside the
+chain at their height, with a lockup latch (dlxtn_1, open while the
+launching clock is low) at each change of clock, so every chain starts and
+ends on a clk flop. No chain ends on a synchronizer's first stage. The
+chains are 2,652 or 2,653 flops long (r12).
 
 7. Track budget
 ===============

@@ -125,8 +125,8 @@ back-pressures once the queue is full.
 5. Test
 =======
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each about
-2,626 flops long and clocked by ``clk`` at both ends. Shift with
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each 2,652
+or 2,653 flops long and clocked by ``clk`` at both ends. Shift with
 ``scan_en`` = 1 and ``test_mode`` = 1. The ten SRAMs are not in the chains;
 their port 1 is tied inactive and their port 0 is written and read only by
 the block's logic.

@@ -23,3 +23,5 @@ r10,kittery_doa,lanes 1 high effort (87025 cells),sign-off drc only,,,,,,,53 (np
 r11,kittery_doa,new RTL density 0.55 (83431 cells),sign-off slack only,func and shift,-0.744,-234.2,0.092,,,,,r11_closure.rst
 r11,kittery_doa,margin density 0.60 (87302 cells),sign-off slack only,func and shift,-0.226,-2.975,0.104,,,,,r11_closure.rst
 r11,kittery_doa,margin density 0.60 high effort (87302 cells),sign-off slack only,func and shift,0.137,0.000,0.107,,,,,r11_closure.rst
+r12,kittery_doa,margin density 0.60 high effort (87302 cells) loop chains and2_1 shift ECO,sign-off,func and shift,0.041,0.000,0.111,,,0,1479490,r12_limits_and_npc.rst
+r12,kittery_doa_r2,margin density 0.60 high effort (87302 cells) loop chains and2_1,global route,flow,-1.359,-233.175,0.103,0,,not routed,,r12_limits_and_npc.rst
