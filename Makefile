@@ -3,7 +3,9 @@
 # ============================================================================
 
 BUILD   := build
-THREADS := 8
+# Layout runs repeat exactly at a fixed thread count; the signed-off layout
+# of revision 1 (r12) was made at 7.
+THREADS := 7
 export THREADS
 
 include tools/tools.mk
@@ -148,8 +150,8 @@ picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3
 $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
 # Revision 1 goes to GDS, through its ECO; revision 2 through global route.
-# At 8 threads this takes about 10 minutes from a clean build, of which
-# synthesis takes 2.5. CI runs it with check (under a minute) and early.
+# At 7 threads revision 1 takes about 7 minutes from a clean build, of which
+# synthesis takes under one. CI runs it with check (under a minute) and early.
 layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/8_global_route.odb
 
 pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png) \
