@@ -86,27 +86,46 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_global_place.odb
 $(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_stitch.odb
 	$$(call stage,$(1),detail_place)
 
-$(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/6_detail_place.odb flow/kittery_doa/clock.tcl flow/lib/stage_clock.tcl tools/layout.tcl
+# The routed stages' own scripts, by content
+$(BUILD)/$(1)/clock.stamp: FORCE
+	@$(STAMP) $$@ flow/kittery_doa/clock.tcl flow/lib/stage_clock.tcl tools/layout.tcl
+
+$(BUILD)/$(1)/global_route.stamp: FORCE
+	@$(STAMP) $$@ flow/lib/stage_global_route.tcl
+
+$(BUILD)/$(1)/detail_route.stamp: FORCE
+	@$(STAMP) $$@ flow/lib/stage_detail_route.tcl flow/lib/fill.tcl
+
+$(BUILD)/$(1)/eco.stamp: FORCE
+	@$(STAMP) $$@ flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
+
+$(BUILD)/$(1)/shift_eco.stamp: FORCE
+	@$(STAMP) $$@ flow/lib/stage_shift_eco.tcl constraints/kittery_doa_shift.sdc
+
+$(BUILD)/$(1)/final.stamp: FORCE
+	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py
+
+$(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/6_detail_place.odb $(BUILD)/$(1)/clock.stamp
 	$$(call stage,$(1),clock)
 
-$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_clock.odb flow/lib/stage_global_route.tcl
+$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_clock.odb $(BUILD)/$(1)/global_route.stamp
 	$$(call stage,$(1),global_route)
 
-$(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/8_global_route.odb flow/lib/stage_detail_route.tcl flow/lib/fill.tcl
+$(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/8_global_route.odb $(BUILD)/$(1)/detail_route.stamp
 	$$(call stage,$(1),detail_route)
 
 # Final database, DEF and GDS; the GDS pins are copied to the drawn metal
 # datatype, where the decks look for them
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(FINAL_FROM) flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(FINAL_FROM) $(BUILD)/$(1)/final.stamp
 	FINAL_FROM=$(basename $(notdir $(FINAL_FROM))) $$(call stage,$(1),final)
 	klayout -zz -rd input=$(BUILD)/$(1)/final_streamed.gds -rd output=$(BUILD)/$(1)/final.gds \
 	    -r scripts/gds_pins.py > $(BUILD)/$(1)/gds_pins.log 2>&1
 
 # Timing ECO on the routed database, then limit repair in shift mode
-$(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
+$(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb $(BUILD)/$(1)/eco.stamp
 	$$(call stage,$(1),eco)
 
-$(BUILD)/$(1)/11_shift_eco.odb: $(BUILD)/$(1)/10_eco.odb flow/lib/stage_shift_eco.tcl constraints/kittery_doa_shift.sdc
+$(BUILD)/$(1)/11_shift_eco.odb: $(BUILD)/$(1)/10_eco.odb $(BUILD)/$(1)/shift_eco.stamp
 	$$(call stage,$(1),shift_eco)
 
 $(BUILD)/$(1)/utilization.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/utilization.tcl scripts/regions.tcl
