@@ -108,6 +108,9 @@ marker), lvs, equiv, rtl, gatesim, ir and routing; power 213.6 mW.
   revisions and the final (revision 1) and global-route (revision 2)
   netlists are equivalent to the RTL or to the placed netlist.
 - ``make views``: the hand-off views are written and their check passes.
+- ``make ci`` on a clean clone of commit ``ec04e2b`` (26 minutes) passed,
+  and its final DEF of revision 1 was the same as the signed-off one, line
+  for line, leaving out the writer's header.
 
 6. Revision 2
 =============
