@@ -65,7 +65,7 @@ The findings and their state are listed in the following table.
      - High
      - Banks in the south row, queue and covariance in the north row, lanes in the north-east bay. About 170 tracks cross the band.
      - First placement's global route and congestion map
-     - closed: revision 1 routes with no router violation and revision 2's global route has no overflow (run r09); 559 to 1,332 nets cross each cut of the band, more than the 170 planned (run r04)
+     - closed: revision 1 routes with no router violation and passes the whole sign-off run, and revision 2's global route has no overflow (run r12); 559 to 1,332 nets cross each cut of the band, more than the 170 planned (run r04)
    * - R8
      - The lane cluster had no room between the banks.
      - Medium
@@ -77,13 +77,13 @@ The findings and their state are listed in the following table.
      - High
      - Each macro row stands 10 um inside its die edge.
      - First routed layout
-     - closed: the routed layout has no open and no unrouted net, and sign-off's routing check passes (run r09)
+     - closed: the routed layout has no open and no unrouted net, and sign-off's routing and LVS checks pass (run r12)
    * - R10
      - A flow that repairs only func never repairs shift hold at ff.
      - Medium
      - The flow repairs with scan_en free.
      - Shift hold at ff in the first full sign-off run
-     - closed: shift hold at ff is +0.085 ns in the whole sign-off run (run r09)
+     - closed: shift hold at ff is +0.111 ns in the whole sign-off run (run r12)
    * - S1
      - A steering-load header clears grid-valid while five good detections are still ahead of it, so they lose their peaks.
      - High
