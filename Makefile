@@ -10,7 +10,7 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all flow synth layout pictures clock eco reports early check signoff FORCE
+.PHONY: all flow synth layout pictures clock eco reports early check outline signoff FORCE
 all: flow
 
 # ============================================================================
@@ -150,6 +150,12 @@ $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb
 $(BUILD)/$(1)/clock.txt: $(BUILD)/$(1)/7_clock.odb scripts/clock_report.tcl
 	BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_STAGE=7_clock $$(LAYOUT) scripts/clock_report.tcl > $$@ 2>&1
 
+$(BUILD)/$(1)/outline_placed.txt: $(BUILD)/$(1)/6_detail_place.odb $(SYNTH_DIR)/1_synth.v scripts/check_outline.tcl
+	$$(call outline_check,$(1),6_detail_place,$$@)
+
+$(BUILD)/$(1)/outline_final.txt: $(BUILD)/$(1)/final.odb $(SYNTH_DIR)/1_synth.v scripts/check_outline.tcl
+	$$(call outline_check,$(1),final,$$@)
+
 runs/$(1)_%.png: $(BUILD)/$(1)/%.png
 	cp $$< $$@
 endef
@@ -161,6 +167,11 @@ stage = BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/1_synth
 # One of the project's layout scripts on a stage's DEF: revision, stage, script
 layout_script = rm -f $(4); BLOCK_DIR=flow/$(1) LAYOUT_DEF=$(BUILD)/$(1)/$(2).def REPORT=$(4) \
     $(LAYOUT) scripts/$(3).tcl > $(BUILD)/$(1)/$(3).log 2>&1
+
+# The outline check on a stage's database: revision, stage, report. A failing
+# check leaves its report as .part, beside its log.
+outline_check = rm -f $(3) $(3).part; BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_STAGE=$(2) REPORT=$(3).part \
+    NETLIST=$(SYNTH_DIR)/1_synth.v $(LAYOUT) scripts/check_outline.tcl > $(basename $(3)).log 2>&1 && mv $(3).part $(3)
 
 # One picture: revision, stage, heat map, picture file
 picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3) PICTURE_FILE=$(abspath $(4)) \
@@ -192,6 +203,10 @@ check: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 	BLOCK_DIR=flow/kittery_doa LAYOUT_DEF=$(BUILD)/kittery_doa/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
 	BLOCK_DIR=flow/kittery_doa_r2 LAYOUT_DEF=$(BUILD)/kittery_doa_r2/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
 	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/6_detail_place.def $(BUILD)/kittery_doa_r2/6_detail_place.def
+
+# Fixed outline against its derivation from the present netlist, placed and
+# final, in both revisions
+outline: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/outline_placed.txt $(BUILD)/$(revision)/outline_final.txt)
 
 # Constraints and taps before routing, in every mode of both configurations
 early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)

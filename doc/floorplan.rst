@@ -14,6 +14,13 @@ netlist synthesized with one scan lane (88,040 cells).
 1. Outline
 ==========
 
+The outline is fixed in the settings (``die_width``, ``die_height`` and
+``north_strip``), so a change of netlist does not move it. Revision 1 is
+4819.88 x 1204.96 um. Revision 2 is 4819.88 x 1150.56 um, revision 1's
+height less a north strip of 54.40 um. The floorplan stage takes the die from
+these figures. The derivation below gave them, and the outline check of
+section 1.4 repeats it for the present netlist.
+
 1.1 Derivation
 --------------
 
@@ -79,8 +86,48 @@ needs a die 4388.6 um wide, and with 30 um channels 4338.6 um. The script
 takes the first channel width that fits; below 4338.6 um it stops and names
 the next step of the plan (input pins into the first channel, then
 ``u_st_5`` to the east end of the north row), which is not scripted. The
-present die is 4808.84 um wide, so the channels are 40 um and ``u_st_0``
-stands 500.2 um from the west edge.
+fixed die is 4819.88 um wide, so the channels are 40 um and ``u_st_0``
+stands 511.3 um from the west edge.
+
+1.4 Outline check
+-----------------
+
+``scripts/check_outline.tcl`` reads a stage database of a revision and the
+synthesized netlist. It reports the die and core, the free area of the fixed
+outline, the cell area and utilization there, and the die that the
+derivation of sections 1.1 and 1.2 gives for the netlist. It fails when the
+database's die is not the one in the settings or when a figure cannot be
+computed. The die area and aspect are only reported, because the sign-off
+limits hold them. ``make outline`` runs the check after detailed placement
+and on the final database of both revisions. Utilization here is over the
+continuous free area. The rows, cut to whole sites, cover a little less, so
+the layout check's figure over the rows is a little higher (49.5% against
+49.3% in revision 1 after detailed placement).
+
+The present netlist (87,292 cells) and databases give the following figures.
+
+====================================== ================ ================
+Quantity                               Revision 1       Revision 2
+====================================== ================ ================
+Synthesized cells (A_synth)            995,199 um2      same netlist
+Scan growth (A_scan)                   132,752 um2      same netlist
+Estimated placed cells (A_placed)      1,409,940 um2    same netlist
+Die, fixed and derived                 4819.88 x        4819.88 x
+                                       1204.96 um       1150.56 um
+Free area                              2,831,748 um2    2,570,147 um2
+North strip                            none             54.40 um, 9.3% of
+                                                        revision 1's free
+                                                        area
+Utilization, estimated                 51.4%            56.5%
+Utilization after detailed placement   49.3%            55.2%
+Utilization of the final database      53.9%            60.7%
+Growth over A_synth + A_scan, placed   19.6%            21.9%
+Growth over A_synth + A_scan, final    31.2%            34.6%
+====================================== ================ ================
+
+The derivation gives the fixed die for the present netlist. The final
+databases have grown by more than g, so revision 1 ends at 53.9% against the
+52% that the derivation aims at.
 
 2. Macro rows
 =============

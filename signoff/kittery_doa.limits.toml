@@ -100,3 +100,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 3.99
 max = 4.01
+
+# Outline at RTL freeze: 4,819.88 x 1,204.96 um, the 4:1 die that 52% utilization gives.
+[[goal]]
+figure = "die_area_um2"
+min = 5.79e6
+max = 5.82e6

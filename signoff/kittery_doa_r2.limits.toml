@@ -94,3 +94,13 @@ figure = "latency_over_scan_cycles"
 value = "bench_max_latency_cycles - 3072 / bench_lanes"
 max = 1500
 
+# Outline: revision 1's width, less a full-length north strip of at least 9% of its free area.
+[[goal]]
+figure = "die_width_um"
+min = 4819.4
+max = 4820.4
+
+[[goal]]
+figure = "die_area_um2"
+min = 5.53e6
+max = 5.555e6

@@ -141,12 +141,3 @@ proc place_unit_regions {width height plan north_shift} {
     set parser [unit_region parser [instances_named {u_parser.*}] $box]
     puts "regions: $report cells by the report pins, $reset by the reset pin, $middle in the middle, $parser by the input pins"
 }
-
-# Revision 1 takes the outline from the cells and keeps its whole height.
-proc base_die {placed_area} {
-    return [size_outline $placed_area]
-}
-
-proc north_shift {width height} {
-    return 0.0
-}

@@ -16,8 +16,14 @@ set pin_horizontal  met3
 set pin_vertical    met2
 
 # Outline
-# Cells grow by about a quarter from synthesis to the placed tree and repairs,
-# on top of the scan flops; the derivation is in the floorplan document.
+# The die is fixed at RTL freeze, so that a new netlist does not move it.
+# The floorplan document derives it from the cells at 52% utilization, with
+# the cells growing by about a quarter from synthesis to the placed tree and
+# repairs, on top of the scan flops; scripts/check_outline.tcl repeats that
+# derivation for the present netlist.
+set die_width       4819.88
+set die_height      1204.96
+set north_strip     0.0
 set utilization     0.52
 set aspect          4.0
 set cell_growth     0.25

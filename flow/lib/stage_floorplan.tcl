@@ -14,16 +14,13 @@ read_sdc $sdc_file
 # markers of the r11 layout); and2_1 has its footprint and pins.
 swap_masters sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
 
-# Outline
-set synthesized [cell_area]
-set scan [scan_growth]
-set placed [expr {($synthesized + $scan) * (1 + $cell_growth)}]
-lassign [base_die $placed] width base_height
-set shift [north_shift $width $base_height]
-set height [expr {$base_height - $shift}]
-set plan [macro_plan $width $base_height $shift]
-puts [format "outline: cells %.0f um2, scan %.0f um2, placed estimate %.0f um2, die %.2f x %.2f um, strip %.2f um, channels %.0f um" \
-    $synthesized $scan $placed $width $height $shift [dict get $plan channel]]
+# Outline, fixed in the settings. The macro rows and pins are planned for
+# the full height, north of which revision 2 cedes its strip.
+set width $die_width
+set height $die_height
+set full_height [expr {$die_height + $north_strip}]
+set plan [macro_plan $width $full_height $north_strip]
+puts [format "outline: die %.2f x %.2f um, strip %.2f um, channels %.0f um" $width $height $north_strip [dict get $plan channel]]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $width $height] \
@@ -35,8 +32,8 @@ place_macros $plan
 keep_out [dict get $plan blocked]
 
 # Pins and unit regions
-place_block_pins $width $base_height $plan $shift
-place_unit_regions $width $base_height $plan $shift
+place_block_pins $width $full_height $plan $north_strip
+place_unit_regions $width $full_height $plan $north_strip
 
 # Taps and grid
 place_taps
