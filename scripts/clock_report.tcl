@@ -2,16 +2,41 @@
 # clock_report.tcl : clock insertion delay and skew per clock
 # ============================================================================
 
-# Reads the stage REPORT_STAGE of BUILD_DIR with the built tree. Late
-# arrivals are the slow corner's, early ones the fast corner's, derates
-# included. Registers on port paths are held to the mean arrival of their
+# Reads the stage REPORT_STAGE of BUILD_DIR with the built tree, on
+# placement estimates or, with REPORT_WIRES=global_routing, on the global
+# route. Late arrivals are the slow corner's, early ones the fast corner's,
+# derates included. Registers on port paths are held to the mean arrival of their
 # clock: within 2% of the period or 0.3 ns, macros 3% or 0.5 ns.
 source [file join [file dirname [info script]] .. flow lib stage.tcl]
 open_stage $build_dir $env(REPORT_STAGE)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists env(REPORT_WIRES)] && $env(REPORT_WIRES) eq "global_routing"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# Tree cells: clock buffers and inverters that drive clock nets, and gates
+proc clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set counts [dict create buffers 0 gates 0]
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clk(buf|inv|dlybuf)} $master] && [clock_driver $inst]} {
+        dict incr counts buffers
+    } elseif {[string match *sdlclkp* $master]} {
+        dict incr counts gates
+    }
+}
+puts [format "tree cells: %d clock buffers and inverters, %d clock gates" [dict get $counts buffers] [dict get $counts gates]]
 
 set data_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready rst_n}]
 set data_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
@@ -70,4 +95,27 @@ foreach clock {clk trk_clk} {
                 $clock $corner $kind [llength $members] $offset $limit $worst [expr {abs($offset) > $limit ? "  FAIL" : ""}]]
         }
     }
+}
+
+# What the derates on the clock paths cost the ten worst setup paths of clk:
+# their slack with the derates, and again with none on the clock network
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+set_timing_derate -clock -early 1.0
+set_timing_derate -clock -late 1.0
+set costs {}
+foreach end $ends {
+    lassign $end pin slack start
+    set plain [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    lappend costs [expr {$plain - $slack}]
+    puts [format "derate cost %.3f ns, slack %.3f ns, from %s to %s" [expr {$plain - $slack}] $slack $start [get_full_name $pin]]
+}
+if {[llength $costs]} {
+    puts [format "derate cost on the ten worst paths: mean %.3f ns, largest %.3f ns" \
+        [expr {[tcl::mathop::+ {*}$costs] / [llength $costs]}] [tcl::mathfunc::max {*}$costs]]
+} else {
+    puts "derate cost: FAIL, no setup paths found"
+    exit 1
 }
