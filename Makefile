@@ -179,10 +179,10 @@ picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3
 
 $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
-# Revision 1 goes to GDS, through its ECO; revision 2 through global route.
-# At 7 threads revision 1 takes about 7 minutes from a clean build, of which
-# synthesis takes under one. CI runs it with check (under a minute) and early.
-layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/8_global_route.odb
+# Both revisions go to GDS, through their ECOs. At 7 threads each takes
+# about 7 to 10 minutes from a clean build, of which synthesis takes under
+# one. CI runs it with check (under a minute) and early.
+layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 
 pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png) \
     runs/kittery_doa_routed.png

@@ -12,3 +12,11 @@ set die_height      1150.56
 set north_strip     54.40
 set strip_share     0.09
 set expected_use    0.57
+
+# Placement
+# The band is 54 um shallower and the placed cells fill 55% of the free
+# area against revision 1's 49%. At revision 1's target density of 0.60 the
+# solver spread over 3.3 mm of the band (2.2 mm in revision 1) and its lane
+# paths crossed the die; 0.70 gives the placer revision 1's headroom over
+# the utilization (run record r13).
+set place_density   0.70
