@@ -97,10 +97,10 @@ $(BUILD)/$(1)/detail_route.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_detail_route.tcl flow/lib/fill.tcl
 
 $(BUILD)/$(1)/eco.stamp: FORCE
-	@$(STAMP) $$@ flow/kittery_doa/eco.tcl flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/shift_eco.stamp: FORCE
-	@$(STAMP) $$@ flow/lib/stage_shift_eco.tcl constraints/kittery_doa_shift.sdc
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_shift_eco.tcl constraints/kittery_doa_shift.sdc
 
 $(BUILD)/$(1)/final.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py

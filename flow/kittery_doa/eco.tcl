@@ -109,13 +109,12 @@ proc heavy_macro_loads {limit} {
     return $swaps
 }
 
-# Cells given new masters on the routed layout: the new cells are
-# legalized with the others held in place, their nets routed again, and the
-# wires extracted once more.
-proc resize_routed {swaps} {
+# An edit of the routed layout: the edit script runs with the placed cells
+# locked and returns the names of the nets whose pins it changed; the new
+# and changed cells are legalized with the others held in place, those nets
+# routed again, and the wires extracted once more.
+proc edit_routed {edit} {
     global eco_rules signal_layers decap_cells fill_cells
-    puts "resize_routed: [dict size $swaps] cells: $swaps"
-    if {![dict size $swaps]} return
     lassign [split $signal_layers -] bottom_layer top_layer
     remove_fillers
     foreach inst [[block] getInsts] {
@@ -131,23 +130,13 @@ proc resize_routed {swaps} {
             lappend locked $inst
         }
     }
-    set nets {}
-    dict for {name master} $swaps {
-        set inst [[block] findInst $name]
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-                dict set nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
+    set nets [uplevel 1 $edit]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach name [dict keys $nets] {
+    foreach name $nets {
         set wire [[[block] findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -159,6 +148,62 @@ proc resize_routed {swaps} {
     place_fill $decap_cells $fill_cells
     global_connect
     check_placement -verbose
-    check_antennas -report_file $::build_dir/resize_antenna.rpt
+    check_antennas -report_file $::build_dir/edit_antenna.rpt
     extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+}
+
+# Cells given new masters on the routed layout
+proc resize_routed {swaps} {
+    puts "resize_routed: [dict size $swaps] cells: $swaps"
+    if {![dict size $swaps]} return
+    edit_routed {
+        set nets {}
+        dict for {name master} $swaps {
+            set inst [[block] findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        lsort -unique $nets
+    }
+}
+
+# A buffer between each output port and the logic that drives it, where
+# the port has none. The flow's port buffering leaves out ports that a mode
+# holds constant, as test_mode holds the scan outputs in functional mode.
+proc buffer_output_ports {master} {
+    set ports {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [regexp {__(buf|clkbuf|dlygate)} [[[$driver getInst] getMaster] getName]]} continue
+        lappend ports $bterm
+    }
+    puts "buffer_output_ports: [llength $ports] ports driven by logic: [lmap p $ports {$p getName}]"
+    if {![llength $ports]} return
+    edit_routed {
+        set nets {}
+        foreach bterm $ports {
+            set net [$bterm getNet]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set core [[block] getCoreArea]
+            set x [expr {min(max($x, [microns [$core xMin]] + 2), [microns [$core xMax]] - 6)}]
+            set y [expr {min(max($y, [microns [$core yMin]] + 2), [microns [$core yMax]] - 4)}]
+            set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -location [list $x $y] \
+                -buffer_name port_buffer -net_name port_net]
+            lappend nets [$net getName]
+            foreach iterm [[[block] findInst [get_full_name $buffer]] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        lsort -unique $nets
+    }
 }

@@ -16,12 +16,16 @@ read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
 set_max_transition 0.42 [current_design]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-eco_round $shift_eco_rounds -exact
+if {$shift_eco_rounds > 0} {
+    eco_round $shift_eco_rounds -exact
+}
 
-# What the rounds leave: buffers on scan hops round the macros, and the
-# SRAM outputs' loads, which sign-off reads up to 6% above the extraction
-# here
+# What the rounds leave: scan outputs that no buffer drives (the flow's
+# port buffering leaves constant ports out), buffers on scan hops round
+# the macros, and the SRAM outputs' loads, which sign-off reads up to 6%
+# above the extraction here
 extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+buffer_output_ports sky130_fd_sc_hd__buf_4
 resize_routed [dict merge [slow_drivers $upsize_strength] [heavy_macro_loads $macro_output_load]]
 puts "resize_routed: [llength [limit_violators max_slew]] pins over the slew limits, [llength [limit_violators max_capacitance]] over the load limits after"
 report_placed_timing shift_eco
