@@ -184,8 +184,8 @@ $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 # one. CI runs it with check (under a minute) and early.
 layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 
-pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png) \
-    runs/kittery_doa_routed.png
+pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png \
+    runs/$(revision)_routed.png)
 
 clock: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/clock.txt)
 
@@ -216,9 +216,11 @@ early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 # Whole sign-off of the routed layouts (about an hour and 30 GB a revision:
 # one at a time, outside CI),
 # and the project's own checks of the same layout.
-signoff: $(BUILD)/kittery_doa/final.odb
+signoff: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 	$(SIGNOFF) signoff/kittery_doa.toml --out $(BUILD)/signoff/kittery_doa
-	$(MAKE) check scan-shift xcheck
+	$(SIGNOFF) signoff/kittery_doa_r2.toml --out $(BUILD)/signoff/kittery_doa_r2
+	$(MAKE) check scan-shift xcheck outline
+	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_r2/final.def CHECK_DIR=$(BUILD)/scancheck_r2 scan-shift xcheck-netlist
 	$(MAKE) eqcheck
 
 FORCE:

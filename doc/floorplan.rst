@@ -295,10 +295,20 @@ cross up to 4.8 mm from the west edge, and the gated branches reach 3.5 ns
 below their gates, so the free branches are padded with chains of six to
 eleven buffers to match them. Copying the gates into tiles of 0.6 mm or 1.2
 mm, buffers 1.5 mm apart, smaller leaf clusters, a sharper slew target and
-wider wires on the trunks all gave 6.1 to 7.5 ns. A shallower tree needs the unit gates split by
-region in the RTL, so that no gated net spans more than about a tenth of the
-die. The deep tree costs setup through the 5% derate on the branches that
-launch and capture paths do not share (0.16 ns on the worst path).
+wider wires on the trunks all gave 6.1 to 7.5 ns. The deep tree costs
+setup through the 5% derate on the branches that launch and capture paths
+do not share (0.16 ns on the worst path).
+
+Trees designed from the floorplan were tried in run r13: a trunk of
+buffers along the band with a tap, a buffer for the free registers and a
+copy of each unit gate in every column, and the unit gates split by
+column in the builder's own tree. They measured 4.9 to 7.4 ns at the clock
+stage, but the global route's estimate runs the band's clock nets 35 to
+40% slower and unevenly (up to 2 ns of skew in revision 2), and no variant
+beat the builder's tree at global route in both revisions. The builder's
+tree stays; on the global route it reads 8.5 to 9.9 ns with about 1 ns of
+skew, which the repairs at global route and after routing meet path by
+path.
 
 Every flop becomes its scan twin after the floorplan, with SCE on
 ``scan_en``. After global placement the flops are stitched into eight
@@ -361,8 +371,12 @@ Input gap   209,814 um2   58.9%         209,814 um2   60.7%
 Pockets     17,352 um2    31.5%         17,352 um2    35.1%
 =========== ============= ============= ============= =============
 
-The placer spreads cells to an even density of at most 0.55 with room for
-routes where global routes crowd, so the regions differ little. The global
+The figures above come from an early placement at a target density of
+0.55. The flow now places revision 1 at 0.60 and revision 2 at 0.70: at
+0.60 revision 2's solver spread over 3.3 mm of its shallower band against
+2.2 mm in revision 1, and its lane paths crossed the die (run r13). The
+placer adds room for routes where global routes crowd, so the regions
+differ little. The global
 router's congestion report shows where routing crowds (``runs/``); in both
 revisions it is the band under ``u_sq_1``, ``u_cov_re`` and ``u_cov_im``,
 where the solver lies.

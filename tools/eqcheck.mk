@@ -13,8 +13,8 @@ EQCHECK_LIBS      := $(EQCHECK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
                      $(EQCHECK_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
                      $(EQCHECK_LIB)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)/pass)
+.PHONY: eqcheck eqcheck-steps
+eqcheck: $(EQCHECK_DIR)/synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)/pass) eqcheck-steps
 
 # Reference from the RTL: job folder, further options
 eqcheck_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I rtl \
@@ -68,3 +68,18 @@ $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_databa
 endef
 
 $(foreach revision,$(EQCHECK_REVISIONS),$(eval $(call eqcheck_layout,$(revision))))
+
+# Each routed stage's netlist against the placed one, register by register,
+# so that every netlist of the flow is proved and not only the last
+EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco
+define eqcheck_step
+$(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb tools/eqcheck/step.yaml \
+        tools/eqcheck/write_netlist.tcl tools/eqcheck.mk
+	rm -rf $$(@D) && mkdir -p $$(@D)/in
+	$$(call eqcheck_netlist,$(BUILD)/$(1)/$(2).odb,$$(@D))
+	cp $(EQCHECK_DIR)/$(1)/placed/in/netlist.v $$(@D)/in/golden.v
+	$$(call eqcheck_run,$$(@D),tools/eqcheck/step.yaml)
+	touch $$@
+endef
+$(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(eval $(call eqcheck_step,$(revision),$(step)))))
+eqcheck-steps: $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(EQCHECK_DIR)/$(revision)/$(step)/pass))
