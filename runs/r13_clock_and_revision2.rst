@@ -28,10 +28,10 @@ revision 1's 49.3%, at the same target density of 0.60.
   Cells                     Revision 1      Revision 2      Revision 2
                             (0.60)          (0.60)          (0.70)
   ========================= =============== =============== ===============
-  u_solver, all             1120 - 3355     766 - 4067      --
+  u_solver, all             1120 - 3355     766 - 4067      n/m
   u_solver lane 1           1037 - 3487     635 - 3989      892 - 3691
   u_solver lane 3           1307 - 3111     1037 - 3682     1113 - 3343
-  u_solver rows 0 and 1     3071 - 3514     3538 - 4238     --
+  u_solver rows 0 and 1     3071 - 3514     3538 - 4238     n/m
   u_scan                    3628 - 4641     4270 - 4794     3818 - 4629
   ========================= =============== =============== ===============
 
@@ -71,8 +71,8 @@ Builder's tree, gates copied by it   1     7.70-7.85/0.15   8.49-9.63/1.14   0.3
 Trunk along the band from the west,  1     4.93-5.28/0.34   5.28-6.66/1.39   0.33    -1.300 / -0.865
 buffers 1.6 mm apart, 16 column      2     5.06-5.63/0.57   5.54-8.62/3.08   0.41    -1.774 / -2.295
 taps, a gate copy per column, pads
-Same, buffers 0.8 mm apart           1     --               --               --      -1.470 / -0.448
-                                     2     --               --               --      -2.185 / -2.055
+Same, buffers 0.8 mm apart           1     n/m              n/m              n/m     -1.470 / -0.448
+                                     2     n/m              n/m              n/m     -2.185 / -2.055
 Centre-fed trunk, 13 stages, gates   1     7.30-7.65/0.35   9.68-10.55/0.87  0.49    -1.152 / -0.298
 on the taps                          2     7.38-7.71/0.33   9.81-11.61/1.80  0.45    -1.968 / -1.708
 Centre-fed, 7 stages, gates in       1     6.43-6.81/0.38   8.77-9.46/0.69   0.37    -0.784 / -0.091
@@ -84,15 +84,15 @@ twice width and spacing, balanced    2     6.84-7.97/1.13   8.88-10.84/1.97  0.4
 on the clock stage's own route
 Same as 7 stages, wide trunk wires   1     6.39-6.78/0.39   8.28-9.12/0.85   0.39    -1.313 / +0.113
                                      2     6.28-6.66/0.38   7.71-9.78/2.07   0.39    -2.042 / -1.865
-Builder's tree, unit gates split     1     --               7.54-8.63/1.08   0.42    -1.104 / -0.600
-into copies per 1.2 mm column        2     --               8.17-9.01/0.84   0.42    -1.390 / -1.107
-Same, 0.6 mm columns                 1     --               --               --      -0.753 / -0.144
-                                     2     --               8.35-9.14/0.79   0.40    -1.706 / -1.333
-Builder's tree, evened out on the    1     --               --               --      -0.579 / +0.031
-global route (repair_clock_tree)     2     --               --               --      -1.645 / -1.435
+Builder's tree, unit gates split     1     n/m              7.54-8.63/1.08   0.42    -1.104 / -0.600
+into copies per 1.2 mm column        2     n/m              8.17-9.01/0.84   0.42    -1.390 / -1.107
+Same, 0.6 mm columns                 1     n/m              n/m              n/m     -0.753 / -0.144
+                                     2     n/m              8.35-9.14/0.79   0.40    -1.706 / -1.333
+Builder's tree, evened out on the    1     n/m              n/m              n/m     -0.579 / +0.031
+global route (repair_clock_tree)     2     n/m              n/m              n/m     -1.645 / -1.435
 ==================================== ===== ================ ================ ======= =================
 
-Own trees read 1.5 to 3 ns shallower than the builder's at the clock stage
+"n/m" marks a figure that was not measured. Own trees read 1.5 to 3 ns shallower than the builder's at the clock stage
 but lost that on the global route, and none beat the present tree at
 global route in both revisions. What was found:
 
@@ -188,9 +188,10 @@ Functional, then shift-mode limit rounds        -0.034      -1.53
 Same, then four more functional rounds          +0.019      -1.506
                                                             (rounds undone)
 Shift-mode limit rounds first, then functional  -2.636      -3.476
-Functional, one or three more rounds with full  --          -0.406
+Functional, one or three more rounds with full  n/m         -0.406
 extraction                                                  (undone)
-Functional, then the shift stage without its    --          sign-off
+Functional, then one shift-mode round           n/m         -1.318
+Functional, then the shift stage without its    n/m         sign-off
 rounds (resizing and port buffers only)                     -0.464
 =============================================== =========== ===========
 
@@ -215,3 +216,23 @@ on the global route, and which registers end up late depends on the
 routes. The repairs at global route and in the ECO then meet a different
 clock on each layout. No tree tried in section 2 keeps its balance on the
 routed estimate in both revisions, so the cause stays.
+
+6. Whole sign-off runs
+======================
+
+- Revision 1, ``signoff run signoff/kittery_doa.toml --record``, started at
+  commit ``2a02f55`` on the final layout (r12's DEF, byte for byte):
+  SIGNOFF PASS, 29 checks pass, goals 6 of 6 (the outline goals
+  included). Setup +0.041 ns (``u_solver.lanes[1].u_lane.window[21]`` to
+  ``g_sum_q[13]``), hold +0.111 ns, power 213.6 mW; the figures equal
+  r12's, so ``runs/signoff.csv`` is unchanged.
+- Revision 2, ``signoff run signoff/kittery_doa_r2.toml --record``,
+  started at commit ``6c4b181`` with the pending rows of the final
+  commit: SIGNOFF OPEN, 27 checks pass, slack and electrical open on the pending rows, goals 6 of 6. Setup -0.464 ns on 402 endpoints
+  (``u_scan.bank_delay[25]`` to ``u_scan.gen_lane[0].u_lane.power_i_two[5]``),
+  reset recovery -0.155 ns on 7, slew 6 pins in each mode (worst 0.785 ns),
+  all on the pending list; hold +0.040 ns, DRC deck clean, LVS, routing, antennas, IR, equivalence and rtl pass, power 216.19 mW.
+
+Excerpts of both runs (verdicts and the two worst paths of every mode,
+corner and check) are in ``runs/r13_signoff_report.txt``, made by
+``scripts/signoff_excerpt.tcl``.

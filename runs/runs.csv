@@ -25,3 +25,9 @@ r11,kittery_doa,margin density 0.60 (87302 cells),sign-off slack only,func and s
 r11,kittery_doa,margin density 0.60 high effort (87302 cells),sign-off slack only,func and shift,0.137,0.000,0.107,,,,,r11_closure.rst
 r12,kittery_doa,margin density 0.60 high effort (87302 cells) loop chains and2_1 shift ECO,sign-off,func and shift,0.041,0.000,0.111,,,0,1479490,r12_limits_and_npc.rst
 r12,kittery_doa_r2,margin density 0.60 high effort (87302 cells) loop chains and2_1,global route,flow,-1.359,-233.175,0.103,0,,not routed,,r12_limits_and_npc.rst
+r13,kittery_doa_r2,density 0.70 (87302 cells),global route,flow,-0.557,,0.051,0,37100,not routed,,r13_clock_and_revision2.rst
+r13,kittery_doa_r2,density 0.70 (87302 cells) functional ECO,routed ECO,flow,-0.406,-137.988,0.047,,,,,r13_clock_and_revision2.rst
+r13,kittery_doa_r2,density 0.70 (87302 cells) shift-mode rounds as revision 1,sign-off slack only,func and shift,-1.451,,0.040,,,,,r13_clock_and_revision2.rst
+r13,kittery_doa_r2,density 0.70 (87302 cells) no shift-mode rounds port buffers,sign-off slack only,func and shift,-0.464,-44.07,0.040,,,,,r13_clock_and_revision2.rst
+r13,kittery_doa,density 0.60 (87302 cells) as r12,sign-off,func and shift,0.041,0.000,0.111,,,0,1479490,r13_clock_and_revision2.rst
+r13,kittery_doa_r2,density 0.70 (87302 cells) no shift-mode rounds port buffers,sign-off,func and shift,-0.464,-44.07,0.040,,,0,1509300,r13_clock_and_revision2.rst
