@@ -236,3 +236,7 @@ routed estimate in both revisions, so the cause stays.
 Excerpts of both runs (verdicts and the two worst paths of every mode,
 corner and check) are in ``runs/r13_signoff_report.txt``, made by
 ``scripts/signoff_excerpt.tcl``.
+
+A clean clone of commit ``1542651`` ran ``make ci`` to its end (exit 0,
+32 minutes at 7 threads) and rebuilt both final DEFs byte for byte
+(revision 1 sha256 ``85bc6ece...``, revision 2 ``3c29caee...``).
