@@ -1,11 +1,10 @@
 # ============================================================================
-# sim.mk : simulator commands and the netlist simulations
+# sim.mk : four-state checks and the scan shift test
 # ============================================================================
 
 BUILD ?= build
 
-# Four-state simulator (poppy), one thread
-SIMULATE = poppy sim --threads 1 --build-threads 1
+include tools/simulator.mk
 
 # Scan shift test: layout DEF, work folder (Verilator, openroad)
 SCAN_SHIFT = tclsh tests/dft/run_scan.tcl

@@ -12,6 +12,9 @@ LAYOUT = laypnr -exit
 # a script, so the run is bounded.
 PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui
 
+# A script on a GDS (klayout, batch mode): script, input GDS, output GDS
+gds_script = klayout -zz -rd input=$(2) -rd output=$(3) -r $(1)
+
 # Sign-off
 SIGNOFF = signoff run
 

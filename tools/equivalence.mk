@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : equivalence of the netlists with the RTL
+# equivalence.mk : equivalence of the netlists with the RTL
 # ============================================================================
 
 BUILD             ?= build
@@ -13,8 +13,8 @@ EQCHECK_LIBS      := $(EQCHECK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
                      $(EQCHECK_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
                      $(EQCHECK_LIB)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: eqcheck eqcheck-steps
-eqcheck: $(EQCHECK_DIR)/synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)/pass) eqcheck-steps
+.PHONY: equivalence equivalence-steps
+equivalence: $(EQCHECK_DIR)/synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)/pass) equivalence-steps
 
 # Reference from the RTL: job folder, further options
 eqcheck_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I rtl \
@@ -37,7 +37,7 @@ eqcheck_netlist = cp $(1) $(2)/layout.odb && \
     laypnr -exit tools/eqcheck/write_netlist.tcl > $(2)/netlist.log 2>&1
 
 # Synthesized netlist
-$(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/synth.yaml tools/eqcheck.mk
+$(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/synth.yaml tools/equivalence.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(EQCHECK_SYNTH)/1_synth.v $(@D)/in/netlist.v
 	cp -r $(EQCHECK_SYNTH)/stages $(@D)/in/stages
@@ -55,7 +55,7 @@ eqcheck_database = $(lastword $(BUILD)/$(1)/6_detail_place.odb \
 define eqcheck_layout
 $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_database,$(1)) \
         $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/layout.yaml tools/eqcheck/step.yaml \
-        tools/eqcheck/write_netlist.tcl tools/eqcheck.mk
+        tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/placed/in $$(@D)/last/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/6_detail_place.odb,$$(@D)/placed)
 	$$(call eqcheck_netlist,$(call eqcheck_database,$(1)),$$(@D)/last)
@@ -74,7 +74,7 @@ $(foreach revision,$(EQCHECK_REVISIONS),$(eval $(call eqcheck_layout,$(revision)
 EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco
 define eqcheck_step
 $(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb tools/eqcheck/step.yaml \
-        tools/eqcheck/write_netlist.tcl tools/eqcheck.mk
+        tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/$(2).odb,$$(@D))
 	cp $(EQCHECK_DIR)/$(1)/placed/in/netlist.v $$(@D)/in/golden.v
@@ -82,4 +82,4 @@ $(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb t
 	touch $$@
 endef
 $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(eval $(call eqcheck_step,$(revision),$(step)))))
-eqcheck-steps: $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(EQCHECK_DIR)/$(revision)/$(step)/pass))
+equivalence-steps: $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(EQCHECK_DIR)/$(revision)/$(step)/pass))
