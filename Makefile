@@ -10,7 +10,7 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all flow synth layout pictures clock eco reports early check outline signoff FORCE
+.PHONY: all flow synth layout pictures clock eco reports early check outline routed-checks signoff FORCE
 all: flow
 
 # ============================================================================
@@ -118,8 +118,8 @@ $(BUILD)/$(1)/9_detail_route.odb: $(BUILD)/$(1)/8_global_route.odb $(BUILD)/$(1)
 # datatype, where the decks look for them
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(FINAL_FROM) $(BUILD)/$(1)/final.stamp
 	FINAL_FROM=$(basename $(notdir $(FINAL_FROM))) $$(call stage,$(1),final)
-	klayout -zz -rd input=$(BUILD)/$(1)/final_streamed.gds -rd output=$(BUILD)/$(1)/final.gds \
-	    -r scripts/gds_pins.py > $(BUILD)/$(1)/gds_pins.log 2>&1
+	$$(call gds_script,scripts/gds_pins.py,$(BUILD)/$(1)/final_streamed.gds,$(BUILD)/$(1)/final.gds) \
+	    > $(BUILD)/$(1)/gds_pins.log 2>&1
 
 # Timing ECO on the routed database, then limit repair in shift mode
 $(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb $(BUILD)/$(1)/eco.stamp
@@ -181,7 +181,7 @@ $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
 # Both revisions go to GDS, through their ECOs. At 7 threads each takes
 # about 7 to 10 minutes from a clean build, of which synthesis takes under
-# one. CI runs it with check (under a minute) and early.
+# one. CI runs synthesis first and then both revisions side by side.
 layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 
 pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png \
@@ -198,11 +198,11 @@ reports: $(foreach revision,$(REVISIONS),$(foreach report,utilization track_budg
 # ============================================================================
 
 # Placed design against the floorplan and scan targets, and the pin moves
-# from revision 1 to revision 2
-check: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
+# of the final layouts from revision 1 to revision 2
+check: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb $(BUILD)/$(revision)/final.odb)
 	BLOCK_DIR=flow/kittery_doa LAYOUT_DEF=$(BUILD)/kittery_doa/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
 	BLOCK_DIR=flow/kittery_doa_r2 LAYOUT_DEF=$(BUILD)/kittery_doa_r2/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
-	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/6_detail_place.def $(BUILD)/kittery_doa_r2/6_detail_place.def
+	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/final.def $(BUILD)/kittery_doa_r2/final.def flow/kittery_doa_r2/setup.tcl
 
 # Fixed outline against its derivation from the present netlist, placed and
 # final, in both revisions
@@ -213,15 +213,35 @@ early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 	$(SIGNOFF) signoff/kittery_doa.toml --early $(BUILD)/kittery_doa/6_detail_place.def
 	$(SIGNOFF) signoff/kittery_doa_r2.toml --early $(BUILD)/kittery_doa_r2/6_detail_place.def
 
+# Router DRC, unrouted nets and negative slack of both final layouts, as
+# sign-off's routing and slack checks judge them. A miss that
+# signoff/pending lists leaves the verdict open, which passes. Both
+# revisions are judged though the first fails.
+ROUTED_CHECKS     := $(addprefix routed-checks-,$(REVISIONS))
+ROUTED_CHECKS_DIR := $(BUILD)/signoff-ci
+.PHONY: $(ROUTED_CHECKS)
+
+routed-checks: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
+	$(MAKE) -k $(ROUTED_CHECKS)
+
+$(ROUTED_CHECKS): routed-checks-%:
+	$(SIGNOFF) signoff/$*.toml --only routing,slack --out $(ROUTED_CHECKS_DIR)/$* -j $(SIGNOFF_JOBS)
+
 # Whole sign-off of the routed layouts (about an hour and 30 GB a revision:
-# one at a time, outside CI),
-# and the project's own checks of the same layout.
+# one at a time, outside CI), and the project's own checks of the same
+# layouts. Every step runs though an earlier one fails, and make then fails.
+SIGNOFF_RUNS := $(addprefix signoff-,$(REVISIONS))
+.PHONY: $(SIGNOFF_RUNS) netlist-checks-r2
+
 signoff: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
-	$(SIGNOFF) signoff/kittery_doa.toml --out $(BUILD)/signoff/kittery_doa
-	$(SIGNOFF) signoff/kittery_doa_r2.toml --out $(BUILD)/signoff/kittery_doa_r2
-	$(MAKE) check scan-shift xcheck outline
+	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 equivalence
+
+$(SIGNOFF_RUNS): signoff-%:
+	$(SIGNOFF) signoff/$*.toml --out $(BUILD)/signoff/$*
+
+# Scan shift and four-state checks on revision 2's final netlist
+netlist-checks-r2:
 	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_r2/final.def CHECK_DIR=$(BUILD)/scancheck_r2 scan-shift xcheck-netlist
-	$(MAKE) eqcheck
 
 FORCE:
 
@@ -231,13 +251,17 @@ FORCE:
 
 include tests/tests.mk
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include flow/views.mk
 
-# The equivalence check picks the newest database when make reads its
-# files, so it runs in a make call of its own after the flow.
+# Synthesis runs once, ahead of both revisions' layouts, which then run side
+# by side at THREADS each. The equivalence check picks the newest database
+# when make reads its files, so it runs in a make call of its own after the
+# flow.
 .PHONY: ci
 ci: model units function xcheck-rtl
-	$(MAKE) layout reports
-	$(MAKE) check early scan-shift
-	$(MAKE) eqcheck
+	$(MAKE) synth
+	$(MAKE) -j2 layout
+	$(MAKE) reports
+	$(MAKE) check early scan-shift routed-checks
+	$(MAKE) equivalence

@@ -237,7 +237,7 @@ The queue has no ``scan_en`` port, so its descriptor registers use enables.
 5. Verification
 ===============
 
-``make -C tests/unit/front`` builds two Verilator benches under
+``make -C tests/unit/front`` builds two simulator benches under
 ``build/front``, with the SRAM wrappers, the queue SRAM models and the
 kit's cell models. The vectors in ``tests/cases/front`` are written by
 ``gen_front.py`` from the models.

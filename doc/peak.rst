@@ -170,7 +170,7 @@ is used and then reserves nothing more. ``m_axis_tvalid`` and
 3. Verification
 ===============
 
-Both benches run in Verilator with the kit's clock gate model, from
+Both benches run in the simulator with the kit's clock gate model, from
 ``tests/unit/peak`` (``make all``; ``make cases`` writes the vectors).
 ``test_peak.py`` runs the model's hand-worked cases, checks that the
 committed vectors match their generator, and runs both benches.

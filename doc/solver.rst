@@ -277,8 +277,8 @@ noise columns when K exceeds the number of sources.
 ===============
 
 ``make -C tests/unit/solver`` writes ``tests/cases/solver/cases.hex`` from
-the model (``make_cases.py``) and runs the Verilator bench
-``solver_tb.sv``. The bench holds the covariance halves in a memory that
+the model (``make_cases.py``) and runs the bench ``solver_tb.sv`` in the
+simulator. The bench holds the covariance halves in a memory that
 answers three cycles after each request and returns random data otherwise.
 It presents the cases back to back, overwrites each half with random data
 once it is released, and checks every basis word, the row count, the write

@@ -255,18 +255,19 @@ Run                                     What it shows                           
 6. Running the bench
 ====================
 
-``tclsh tb/run_bench.tcl`` builds the bench with Verilator from
+``tclsh tb/run_bench.tcl`` builds the bench in the two-state simulator from
 ``tb/kittery_tb.f`` and runs every run that ``design.json`` lists. It prints
 each run's last line and figures, and exits with 1 if any run fails. Runs
-given on the command line replace the list, and ``-poppy`` runs them in the
-four-state simulator instead. The logs are written to ``build/bench``.
+given on the command line replace the list, and ``-four-state`` runs them in
+the four-state simulator instead. The logs are written to ``build/bench``.
 
 7. Results
 ==========
 
-All twelve runs pass on the RTL in Verilator at L = 3 and at L = 1, and in
-the four-state simulator at L = 1. Together they take 4.6 s at L = 3 and
-8.4 s at L = 1 in Verilator. The figures are as follows.
+All twelve runs pass on the RTL in the two-state simulator at L = 3 and at
+L = 1, and in the four-state simulator at L = 1. Together they take 4.6 s at
+L = 3 and 8.4 s at L = 1 in the two-state simulator. The figures are as
+follows.
 
 === ================= ======== ===================================================
 L   Figure            Value    Limit
@@ -373,12 +374,13 @@ result of lane 0 is again the first word of a stream. Every extra term is
 therefore overwritten before it is read.
 
 The twelve runs of section 5 and the solver's unit testbench (Kittery-DOA
-solver, section 7) pass on the mutant in Verilator at L = 1. A copy of the
-mutant was also run with a monitor that marks lane 0's accumulator after
-each extra enable, clears the mark on a result that starts a sum, and counts
-reads of a marked accumulator. Over the twelve runs it saw 698 extra enables
-and 428 marks cleared, 211 by a first inner product and 217 by a first
-stream word. Over each of the two runs of the unit testbench it saw 177 and
-124 (56 and 68). It counted no read of a marked accumulator. The same
-monitor counted 39 such reads in the unit testbench when the inner products
-were made to continue the previous sum, which shows that it can fail.
+solver, section 7) pass on the mutant in the two-state simulator at L = 1. A
+copy of the mutant was also run with a monitor that marks lane 0's
+accumulator after each extra enable, clears the mark on a result that starts
+a sum, and counts reads of a marked accumulator. Over the twelve runs it saw
+698 extra enables and 428 marks cleared, 211 by a first inner product and
+217 by a first stream word. Over each of the two runs of the unit testbench
+it saw 177 and 124 (56 and 68). It counted no read of a marked accumulator.
+The same monitor counted 39 such reads in the unit testbench when the inner
+products were made to continue the previous sum, which shows that it can
+fail.

@@ -2,7 +2,7 @@
 r10: the DRC deck on revision 1's routed GDS
 ==============================================
 
-The whole sign-off run of r09 stopped the kit's KLayout deck at line 572
+The whole sign-off run of r09 stopped the kit's DRC deck at line 572
 of 912 after 35 minutes, so the GDS had no DRC verdict. The deck was run
 again alone on the same GDS (``signoff run --only drc`` with a patience of
 5), and finished in 41 minutes:

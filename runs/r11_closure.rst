@@ -74,4 +74,5 @@ recovery, and passed 26 checks. It failed slew at ss on 15 pins (worst
 5. Unchecked
 ============
 
-eqcheck on the final layout's netlists and revision 2's routing.
+The equivalence checker on the final layout's netlists and revision 2's
+routing.

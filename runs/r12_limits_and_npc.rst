@@ -104,7 +104,7 @@ marker), lvs, equiv, rtl, gatesim, ir and routing; power 213.6 mW.
 - ``make check``: the layout check passes on both revisions.
 - ``make scan-shift``: 8 chains of 2,652 or 2,653 flops, all shift.
 - ``make xcheck-netlist``: the four-state check passes.
-- ``make eqcheck``: the synthesized netlist, the placed netlists of both
+- ``make equivalence``: the synthesized netlist, the placed netlists of both
   revisions and the final (revision 1) and global-route (revision 2)
   netlists are equivalent to the RTL or to the placed netlist.
 - ``make views``: the hand-off views are written and their check passes.

@@ -2,7 +2,7 @@
 # run_bench.tcl : build the testbench and run every bench run
 # ============================================================================
 #
-# tclsh tb/run_bench.tcl ?-poppy? ?-f FILELIST? ?"+test=NAME ..." ...?
+# tclsh tb/run_bench.tcl ?-four-state? ?-f FILELIST? ?"+test=NAME ..." ...?
 #
 # With no runs given, the runs are the bench plusargs of design.json. Each
 # run's log goes to build/bench, and its last line is printed.
@@ -10,16 +10,17 @@
 package require json
 
 cd [file dirname [file dirname [file normalize [info script]]]]
+source tools/tools.tcl
 
-set simulator verilator
+set simulator two_state
 set filelist  tb/kittery_tb.f
 set runs      {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
     switch -- $word {
-        -poppy  { set simulator poppy }
-        -f      { set filelist [lindex $argv [incr i]] }
-        default { lappend runs $word }
+        -four-state { set simulator four_state }
+        -f          { set filelist [lindex $argv [incr i]] }
+        default     { lappend runs $word }
     }
 }
 
@@ -35,11 +36,9 @@ set work build/bench
 file mkdir $work
 
 # Build
-if {$simulator eq "verilator"} {
-    puts "building with Verilator"
-    set build [list verilator --binary --timing -Wno-fatal -j 2 \
-        --timescale 1ns/1ps -f $filelist --top-module kittery_tb \
-        -Mdir $work/verilator -o kittery_tb]
+if {$simulator eq "two_state"} {
+    puts "building the bench"
+    set build [tools::bench_build $filelist kittery_tb $work/compiled]
     if {[catch {exec {*}$build >& $work/build.log}]} {
         puts "build failed, see $work/build.log"
         exit 1
@@ -51,12 +50,10 @@ set failed 0
 foreach run $runs {
     set name [string map {" " ","} [string trimleft [regsub -all { \+} $run " "] +]]
     set log $work/[string map {= - , _} $name].$simulator.log
-    if {$simulator eq "verilator"} {
-        set command [list $work/verilator/kittery_tb {*}$run +period_ns=$period]
+    if {$simulator eq "two_state"} {
+        set command [tools::bench_run kittery_tb $work/compiled [list {*}$run +period_ns=$period]]
     } else {
-        set command [list poppy sim --threads 1 --build-threads 1 \
-            -f $filelist --timescale 1ns/1ps --top kittery_tb \
-            {*}$run +period_ns=$period]
+        set command [tools::bench_four_state $filelist kittery_tb [list {*}$run +period_ns=$period]]
     }
     set start [clock milliseconds]
     catch {exec {*}$command >& $log}
@@ -69,7 +66,7 @@ foreach run $runs {
     set last ""
     set failure ""
     foreach line [split [string trim $text] "\n"] {
-        if {![regexp {^- |^poppy: |: warning: } $line]} {
+        if {![tools::simulator_note $line]} {
             set last $line
         }
         if {[string match "BENCH FAIL*" $line] && $failure eq ""} {

@@ -6,6 +6,7 @@ lassign $argv def work mode
 set chains 8
 set kit $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 set here [file dirname [file normalize [info script]]]
+source [file join $here .. .. tools tools.tcl]
 set models [file join $here .. .. tb models]
 set build_jobs [expr {[info exists env(THREADS)] ? $env(THREADS) : 3}]
 
@@ -35,8 +36,8 @@ file copy -force $def $work/layout.def
 set netlist $work/kittery_doa.v
 file delete $netlist
 set started [clock seconds]
-run "netlist writing" $work/netlist.log env QT_QPA_PLATFORM=offscreen SCAN_DEF=$work/layout.def SCAN_NETLIST=$netlist \
-    openroad -no_splash -exit -threads 1 $here/write_netlist.tcl
+run "netlist writing" $work/netlist.log {*}[tools::layout_script $here/write_netlist.tcl \
+    [list SCAN_DEF=$work/layout.def SCAN_NETLIST=$netlist]]
 if {![file isfile $netlist]} { cannot "no netlist written, see $work/netlist.log" }
 puts "netlist $netlist from $def ([expr {[clock seconds] - $started}] s)"
 if {$mode eq "netlist"} { exit 0 }
@@ -55,24 +56,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set traced($chain) [list $verdict $length $detail]
 }
 
-# Shift simulation of the netlist with the kit's cell models. The C++ is
-# compiled without optimization: it builds in a fifth of the time, and the
-# shift still takes under half a minute.
+# Shift simulation of the netlist with the kit's cell models
 set started [clock seconds]
 file delete -force $work/obj
-run "simulator build" $work/verilate.log verilator --binary --timing -j $build_jobs -CFLAGS -O0 \
-    -DFUNCTIONAL -DUNIT_DELAY= -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique \
-    --top-module kittery_scan_tb --Mdir $work/obj -o scan_sim \
-    $kit/primitives.v $kit/sky130_fd_sc_hd.v \
-    {*}[glob $models/*.v] $netlist $here/kittery_scan_tb.sv
+set sources [list $kit/primitives.v $kit/sky130_fd_sc_hd.v {*}[glob $models/*.v] $netlist $here/kittery_scan_tb.sv]
+run "simulator build" $work/simulator_build.log {*}[tools::netlist_build $build_jobs kittery_scan_tb $work/obj scan_sim $sources]
 puts "simulator build ([expr {[clock seconds] - $started}] s)"
 
 set started [clock seconds]
 set channel [open $work/chains.args]
 set plusargs [split [string trim [read $channel]]]
 close $channel
-catch {exec $work/obj/scan_sim +verilator+rand+reset+2 {*}$plusargs >& $work/shift.log}
+catch {exec {*}[tools::netlist_run $work/obj scan_sim $plusargs] >& $work/shift.log}
 set channel [open $work/shift.log]
 set shift [read $channel]
 close $channel

@@ -9,11 +9,12 @@ PDK_ROOT ?= /opt/pdk
 CELLS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 JOBS     ?= 2
 
+include $(ROOT)/tools/simulator.mk
+
 SRAM_MODELS ?= $(wildcard $(ROOT)/tb/models/*.v)
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(JOBS) \
-                   -Wno-fatal -Wno-lint -Wno-style \
-                   -DFUNCTIONAL -DUNIT_DELAY= -I$(ROOT)/rtl
+SIM := $(SIM_COMPILE) $(SIM_TIMESCALE) $(call sim_jobs,$(JOBS)) $(SIM_QUIET) \
+       $(SIM_CELLS) $(call sim_include,$(ROOT)/rtl)
 
 CELL_MODELS := $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 
@@ -40,13 +41,13 @@ accum: $(BUILD)/accum/front_accum_tb
 
 $(BUILD)/parser/front_parser_tb: front_parser_tb.sv $(PARSER_SOURCES) $(ROOT)/rtl/kittery_defs.vh
 	mkdir -p $(BUILD)/parser
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/parser --top-module front_parser_tb \
-	    -o front_parser_tb front_parser_tb.sv $(PARSER_SOURCES) $(SRAM_MODELS) $(CELL_MODELS)
+	$(SIM) $(call sim_output,front_parser_tb,$(BUILD)/parser,front_parser_tb) \
+	    front_parser_tb.sv $(PARSER_SOURCES) $(SRAM_MODELS) $(CELL_MODELS)
 
 $(BUILD)/accum/front_accum_tb: front_accum_tb.sv $(ACCUM_SOURCES) $(ROOT)/rtl/kittery_defs.vh
 	mkdir -p $(BUILD)/accum
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/accum --top-module front_accum_tb \
-	    -o front_accum_tb front_accum_tb.sv $(ACCUM_SOURCES) $(SRAM_MODELS) $(CELL_MODELS)
+	$(SIM) $(call sim_output,front_accum_tb,$(BUILD)/accum,front_accum_tb) \
+	    front_accum_tb.sv $(ACCUM_SOURCES) $(SRAM_MODELS) $(CELL_MODELS)
 
 vectors:
 	cd $(ROOT) && python3 tests/cases/front/gen_front.py

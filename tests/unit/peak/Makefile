@@ -7,9 +7,11 @@ BUILD := $(ROOT)/build/peak
 CASES := $(ROOT)/tests/cases/peak
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
+include $(ROOT)/tools/simulator.mk
+
 # The clock gate is the kit's cell, simulated from the kit's own model
-SIM   := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
-         -DFUNCTIONAL -DUNIT_DELAY= -I$(ROOT)/rtl
+SIM   := $(SIM_COMPILE) $(SIM_ASSERT) $(call sim_jobs,2) $(SIM_QUIET) \
+         $(SIM_CELLS) $(call sim_include,$(ROOT)/rtl)
 KIT   := $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 
 PEAK_RTL   := $(addprefix $(ROOT)/rtl/, kittery_peak.v kittery_peak_search.v \
@@ -31,7 +33,7 @@ peak-%: $(BUILD)/peak_l%/Vpeak_tb
 
 $(BUILD)/peak_l%/Vpeak_tb: peak_tb.sv $(PEAK_RTL) $(ROOT)/rtl/kittery_defs.vh
 	mkdir -p $(@D)
-	$(SIM) -DKITTERY_LANES=$* --top-module peak_tb -Mdir $(@D) -o $(@F) \
+	$(SIM) $(call sim_define,KITTERY_LANES=$*) $(call sim_output,peak_tb,$(@D),$(@F)) \
 	    peak_tb.sv $(PEAK_RTL) $(KIT) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
 
 cases:
@@ -48,5 +50,5 @@ report: $(BUILD)/report/Vreport_tb
 
 $(BUILD)/report/Vreport_tb: report_tb.sv $(REPORT_RTL)
 	mkdir -p $(@D)
-	$(SIM) --top-module report_tb -Mdir $(@D) -o $(@F) \
+	$(SIM) $(call sim_output,report_tb,$(@D),$(@F)) \
 	    report_tb.sv $(REPORT_RTL) $(KIT) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)

@@ -7,9 +7,11 @@ BUILD := $(ROOT)/build/scan
 CASES := $(ROOT)/tests/cases/scan
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
+include $(ROOT)/tools/simulator.mk
+
 # The clock gate is the kit's cell, simulated from the kit's own model
-SIM   := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
-         -DFUNCTIONAL -DUNIT_DELAY= -I$(ROOT)/rtl
+SIM   := $(SIM_COMPILE) $(SIM_ASSERT) $(call sim_jobs,2) $(SIM_QUIET) \
+         $(SIM_CELLS) $(call sim_include,$(ROOT)/rtl)
 KIT   := $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v
 
 RTL   := $(addprefix $(ROOT)/rtl/, kittery_basis.v kittery_scan.v kittery_lane.v \
@@ -30,7 +32,7 @@ scan-%: $(BUILD)/scan_l%/Vscan_tb
 
 $(BUILD)/scan_l%/Vscan_tb: $(BENCH) $(RTL) $(ROOT)/rtl/kittery_defs.vh
 	mkdir -p $(@D)
-	$(SIM) -GLANES=$* --top-module scan_tb -Mdir $(@D) -o $(@F) \
+	$(SIM) $(call sim_parameter,LANES=$*) $(call sim_output,scan_tb,$(@D),$(@F)) \
 	    $(BENCH) $(RTL) $(KIT) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
 
 cases:
