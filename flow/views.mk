@@ -6,7 +6,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 
 .PHONY: views $(addprefix views-,$(REVISIONS))
-views: views-kittery_doa
+views: $(addprefix views-,$(REVISIONS))
 
 # One session of the view writer: revision, VIEW_* settings, log name
 view = mkdir -p $(BUILD)/$(1)/views/handoff; \
@@ -20,6 +20,10 @@ $(1)_views := $(BUILD)/$(1)/views/handoff/$(1)
 $$($(1)_views).gds: $(BUILD)/$(1)/final.odb
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.gds $$@
+
+# Pin labels and shapes of the GDS, for the views' check
+$(BUILD)/$(1)/views/gds_pins.txt: $$($(1)_views).gds scripts/gds_pin_list.py
+	$$(call gds_script,scripts/gds_pin_list.py,$$<,$$@) > $(BUILD)/$(1)/handoff_gds_pins.log 2>&1
 
 $$($(1)_views).lef: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
 	$$(call view,$(1),VIEW_LEF=$$@,lef)
@@ -49,8 +53,9 @@ $$($(1)_views)_%.lib: $$($(1)_views)_%.spef $(BUILD)/$(1)/views/model_func.sdc f
 	$$(call view,$(1),VIEW_CORNER=$$* VIEW_PARASITICS=$$< VIEW_CONSTRAINTS=$$(word 2,$$^) VIEW_LIBERTY=$$@,liberty_$$*)
 
 views-$(1): $$(addprefix $$($(1)_views),.gds .lef .v _lvs.v _pins.csv \
-    $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
-	tclsh scripts/check_views.tcl $(BUILD)/$(1)/views/handoff $(1) $(BUILD)/$(1)/final.def $(VIEW_CORNERS)
+    $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) $(BUILD)/$(1)/views/gds_pins.txt
+	tclsh scripts/check_views.tcl $(BUILD)/$(1)/views/handoff $(1) $(BUILD)/$(1)/final.def \
+	    $(BUILD)/$(1)/views/gds_pins.txt $(VIEW_CORNERS)
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision))))

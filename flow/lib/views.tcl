@@ -55,8 +55,48 @@ if {[info exists env(VIEW_LIBERTY)]} {
 }
 
 # Abstract
+# The writer blocks every layer in use over the whole die. met5 holds only
+# the supply straps, so its obstruction is cut back to them, and the chip
+# may route met5 between the straps.
+proc lef_number {dbu} {
+    set text [string trimright [string trimright [format %.3f [microns $dbu]] 0] .]
+    return [expr {$text eq "" ? 0 : $text}]
+}
+
+proc met5_straps {} {
+    set rects {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} {
+                    continue
+                }
+                lappend rects [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { lef_number $dbu }]
+            }
+        }
+    }
+    return [lmap rect [lsort -real -index 1 [lsort -unique $rects]] { string cat "     RECT  " [join $rect] " ;" }]
+}
+
 if {[info exists env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $env(VIEW_LEF)
+    set channel [open $env(VIEW_LEF)]
+    set text [read $channel]
+    close $channel
+    set die [[block] getDieArea]
+    set whole "    LAYER met5 ;\n     RECT  0 0 [lef_number [$die xMax]] [lef_number [$die yMax]] ;\n"
+    set straps [met5_straps]
+    if {[string first $whole $text] < 0 || ![llength $straps]} {
+        error "abstract: no met5 obstruction over the die, or no met5 straps"
+    }
+    set text [string map [list $whole "    LAYER met5 ;\n[join $straps \n]\n"] $text]
+    set channel [open $env(VIEW_LEF) w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "abstract: met5 obstruction cut back to [llength $straps] straps"
 }
 
 # Netlists
@@ -69,8 +109,8 @@ if {[info exists env(VIEW_LVS_NETLIST)]} {
 }
 
 # Pin placement
-# One row a signal pin, at the centre of its shape; the supply pins are the
-# met5 straps of the abstract.
+# One row a signal pin, at the centre of its shape, in um; the supply pins
+# are the met5 straps of the abstract.
 proc pin_edge {box die} {
     if {[$box yMin] == [$die yMin]} {
         return south
@@ -97,14 +137,14 @@ if {[info exists env(VIEW_PINS)]} {
         foreach pin [$term getBPins] {
             foreach box [$pin getBoxes] {
                 lappend rows [list [$term getName] [string tolower [$term getIoType]] \
-                    [[$box getTechLayer] getName] [pin_edge $box $die] \
+                    [pin_edge $box $die] [[$box getTechLayer] getName] \
                     [format %.3f [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]] \
                     [format %.3f [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]]
             }
         }
     }
     set channel [open $env(VIEW_PINS) w]
-    puts $channel "pin,direction,layer,edge,x,y"
+    puts $channel "port,direction,edge,layer,x,y"
     foreach row [lsort -dictionary -index 0 $rows] {
         puts $channel [join $row ,]
     }
