@@ -23,11 +23,13 @@ set upsize_strength  8
 # Load limit on the SRAMs' outputs, 6% under their own 27.56 fF: one read
 # 27.86 fF at sign-off and 26.3 fF by the full extraction here
 set macro_output_load 0.026
+# Further options of the timing rounds' repair (none in revision 1)
+set eco_repair_options {}
 set eco_rules        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Decap and fill are taken out for the repair's new cells and put back after.
 proc eco_round {rounds extract_args} {
-    global eco_rules eco_hold_margin signal_layers decap_cells fill_cells
+    global eco_rules eco_hold_margin eco_repair_options signal_layers decap_cells fill_cells
     lassign [split $signal_layers -] bottom_layer top_layer
     remove_fillers
     foreach inst [[block] getInsts] {
@@ -36,7 +38,7 @@ proc eco_round {rounds extract_args} {
         }
     }
     repair_routed $rounds $eco_hold_margin [concat $extract_args -ext_model_file $eco_rules] \
-        [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+        [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] $eco_repair_options
     # The tie cells' padding serves legalization alone; fill may abut them.
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     place_fill $decap_cells $fill_cells
@@ -69,15 +71,25 @@ proc strength_of {master} {
 }
 
 # Buffers that still drive too long a wire after the rounds (a scan hop
-# round a macro), to be made the given size
+# round a macro), to be made the given size. Hold buffers keep their size,
+# since a larger one loads the register ahead of it, and with
+# upsize_registers set, registers of drive 1 or 2 that drive such a wire
+# get drive 4.
+set upsize_registers 0
+set resize_passes    1
 proc slow_drivers {size} {
+    global upsize_registers
     set swaps {}
     foreach pin [limit_violators max_slew] {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction==output"] {
             set inst [[sta::sta_to_db_inst [$driver instance]] getName]
-            lassign [strength_of [[[[block] findInst $inst] getMaster] getName]] kind strength
-            if {![string match clkbuf_* $inst] && $kind in {buf clkbuf} && $strength < $size} {
+            set master [[[[block] findInst $inst] getMaster] getName]
+            lassign [strength_of $master] kind strength
+            if {![string match clkbuf_* $inst] && ![string match hold* $inst] && $kind in {buf clkbuf} && $strength < $size} {
                 dict set swaps $inst sky130_fd_sc_hd__buf_$size
+            } elseif {$upsize_registers && [regexp {^(sky130_fd_sc_hd__s?e?df[a-z]*)_[12]$} $master -> base]
+                      && [[ord::get_db] findMaster ${base}_4] ne "NULL"} {
+                dict set swaps $inst ${base}_4
             }
         }
     }
@@ -127,14 +139,18 @@ proc edit_routed {edit} {
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [$inst getName]
         }
     }
     set nets [uplevel 1 $edit]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    # The edit may have removed some of the cells
+    foreach name $locked {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     foreach name $nets {
         set wire [[[block] findNet $name] getWire]
@@ -203,6 +219,352 @@ proc buffer_output_ports {master} {
                     lappend nets [[$iterm getNet] getName]
                 }
             }
+        }
+        lsort -unique $nets
+    }
+}
+
+# A buffer in front of each load that lies far from the driver of a net
+# whose slew is over the limit on the wires extracted last, halfway along
+# the straight line from the driver. A long wire that routing took round
+# the crowded band is cut where it runs, and the near loads stay on the
+# driver.
+proc split_far_loads {limit reach master} {
+    set nets {}
+    foreach pin [limit_violators max_slew] {
+        if {[get_property [get_pins $pin] slew_max] > $limit} {
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+    }
+    set cuts {}
+    foreach name [lsort -unique $nets] {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] 0]
+        # Clock nets are the tree's
+        if {$driver eq "" || [string match clknet_* $name] || [string match clkbuf_* [get_full_name [get_cells -of_objects $driver]]]} continue
+        lassign [pin_location $driver] x0 y0
+        foreach load [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+            lassign [pin_location $load] x y
+            if {abs($x - $x0) + abs($y - $y0) > $reach} {
+                lappend cuts [list [get_full_name $load] [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]]
+            }
+        }
+    }
+    puts "split_far_loads: [llength $cuts] loads over $reach um from their drivers on [llength [lsort -unique $nets]] nets over $limit ns: [lmap c $cuts {lindex $c 0}]"
+    if {![llength $cuts]} return
+    edit_routed {
+        set nets {}
+        foreach cut $cuts {
+            lassign $cut load x y
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $load]]]
+            set buffer [insert_buffer -load_pins [get_pins $load] -buffer_cell $master -location [list $x $y] \
+                -buffer_name split_buffer -net_name split_net]
+            foreach iterm [[[block] findInst [get_full_name $buffer]] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        lsort -unique $nets
+    }
+}
+
+# A buffer beside each register, or hold buffer, whose output net's slew is
+# over the limit, in front of all its loads: the drivers that slow_drivers
+# leaves at their size. Scan hops of drive-1 and drive-2 flops run up to a
+# millimetre, and sizing their loads up only loads the flop more (r14: a
+# buffer of drive 8 behind u_solver.lanes[0].u_lane.old_delay[1][23]); a
+# larger flop seldom fits beside the old one and moves far.
+proc buffer_register_outputs {limit master} {
+    set drivers {}
+    foreach pin [limit_violators max_slew] {
+        if {[get_property [get_pins $pin] slew_max] <= $limit} continue
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        set cell [get_cells -of_objects $driver]
+        if {([get_property $cell is_sequential] || [string match hold* [get_full_name $cell]])
+            && ![string match clk* [get_full_name $net]]} {
+            dict set drivers [get_full_name $driver] [get_full_name $net]
+        }
+    }
+    puts "buffer_register_outputs: [dict size $drivers] drivers over $limit ns: [dict keys $drivers]"
+    if {![dict size $drivers]} return
+    edit_routed {
+        set nets {}
+        dict for {driver net} $drivers {
+            lassign [pin_location [get_pins $driver]] x y
+            set buffer [insert_buffer -load_pins [get_pins -of_objects [get_nets $net] -filter "direction==input"] \
+                -buffer_cell $master -location [list $x $y] -buffer_name register_buffer -net_name register_net]
+            lappend nets $net
+            foreach iterm [[[block] findInst [get_full_name $buffer]] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        lsort -unique $nets
+    }
+}
+
+# Place of a pin's cell, in um
+proc pin_location {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    return [list [microns $x] [microns $y]]
+}
+
+# Reset lines: the endpoints of a reset register's tree that miss recovery
+# by less than the given slack are taken off the tree, in groups of nearby
+# registers, and each group gets a line of buffers of its own from the
+# tree's root, straight across the die, a buffer every step. The tree that
+# repair built for the reset zigzags over the band (r13: 30 buffers and
+# 3.3 mm to a register 1.6 mm away).
+proc reset_lines {register slack reach step master} {
+    set paths [find_timing_paths -from [get_cells $register] -path_delay max \
+        -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack]
+    if {![llength $paths]} {
+        puts "reset_lines: no endpoint under $slack ns"
+        return
+    }
+    # Root: the net behind the last cell of the worst path that is no buffer
+    set root ""
+    foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[llength [strength_of [get_property [get_cells -of_objects $pin] ref_name]]]} break
+        set root [get_full_name [get_nets -of_objects $pin]]
+        set root_pin $pin
+    }
+    lassign [pin_location $root_pin] rx ry
+    set ends {}
+    foreach path $paths {
+        set pin [get_property $path endpoint]
+        lappend ends [list [get_full_name $pin] {*}[pin_location $pin]]
+    }
+    # Groups of endpoints within reach of the first one left
+    set groups {}
+    while {[llength $ends]} {
+        lassign [lindex $ends 0] - x0 y0
+        set group {}
+        set rest {}
+        foreach end $ends {
+            lassign $end - x y
+            if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+                lappend group $end
+            } else {
+                lappend rest $end
+            }
+        }
+        lappend groups $group
+        set ends $rest
+    }
+    puts "reset_lines: [llength $paths] endpoints under $slack ns in [llength $groups] groups, root $root at ($rx, $ry)"
+    edit_routed {
+        # One buffer at the root drives the lines, so that the root's own
+        # driver sees a single load more
+        set units [[block] getDbUnitsPerMicron]
+        set head [odb::dbInst_create [block] [[ord::get_db] findMaster $master] reset_line_root]
+        $head setLocation [expr {round($rx * $units)}] [expr {round($ry * $units)}]
+        $head setPlacementStatus PLACED
+        [$head findITerm A] connect [[block] findNet $root]
+        set start [odb::dbNet_create [block] reset_line_root_net]
+        [$head findITerm X] connect $start
+        set nets [list $root [$start getName]]
+        set index 0
+        foreach group $groups {
+            set cx 0.0
+            set cy 0.0
+            foreach end $group {
+                set cx [expr {$cx + [lindex $end 1] / [llength $group]}]
+                set cy [expr {$cy + [lindex $end 2] / [llength $group]}]
+            }
+            set hops [expr {max(1, int(ceil((abs($cx - $rx) + abs($cy - $ry)) / $step)))}]
+            set net $start
+            for {set hop 1} {$hop <= $hops} {incr hop} {
+                set name reset_line_${index}_$hop
+                set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+                $inst setLocation [expr {round(($rx + ($cx - $rx) * $hop / $hops) * $units)}] \
+                    [expr {round(($ry + ($cy - $ry) * $hop / $hops) * $units)}]
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect $net
+                set net [odb::dbNet_create [block] ${name}_net]
+                [$inst findITerm X] connect $net
+                lappend nets [$net getName]
+            }
+            foreach end $group {
+                set iterm [sta::sta_to_db_pin [get_pins [lindex $end 0]]]
+                lappend nets [[$iterm getNet] getName]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            puts "reset_lines: group $index, [llength $group] endpoints about ([format %.0f $cx], [format %.0f $cy]), $hops buffers"
+            incr index
+        }
+        remove_unloaded_buffers [lsort -unique $nets]
+    }
+}
+
+# Buffers left without loads are taken out, back along their inputs; the
+# nets that are left of the given ones are returned.
+proc remove_unloaded_buffers {names} {
+    set left {}
+    while {[llength $names]} {
+        set names [lassign $names name]
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads || $driver eq "NULL" || ![llength [strength_of [[[$driver getInst] getMaster] getName]]]} {
+            lappend left $name
+            continue
+        }
+        set inst [$driver getInst]
+        set input [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        puts "remove_unloaded_buffers: [$inst getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend names [$input getName]
+    }
+    return [lsort -unique [lmap name $left {expr {[[block] findNet $name] ne "NULL" ? $name : [continue]}}]]
+}
+
+# Useful skew: registers that miss setup by less than the target, whose own
+# paths out have slack to spare and whose inputs meet hold with room, get
+# their clock later by one or two clock buffers in front of their clock
+# pins, one set of buffers for each leaf net and count, the buffer's size
+# by the set's. delay_step gives
+# the least and the most that a buffer adds at the slow corner: the count
+# is set by the first and held within the room by the second. Hold on the
+# scan inputs is left to pad_scan_holds.
+proc skew_late_registers {target delay_step hold_room master} {
+    set sets [dict create]
+    set count 0
+    set short 0
+    set seen [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+        set pin [get_property $path endpoint]
+        if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin eq "" || [dict exists $seen [get_full_name $clock_pin]]} continue
+        dict set seen [get_full_name $clock_pin] 1
+        set need [expr {$target - [get_property $path slack]}]
+        set out [lindex [find_timing_paths -path_delay max -from $cell] 0]
+        set room [expr {$out eq "" ? 1.0 : [get_property $out slack] - $target}]
+        # Scan inputs are left to hold repair: their paths are the chains'
+        set inputs [lmap p [get_pins -of_objects $cell -filter "direction==input"] {expr {[regexp {/(CLK|SCD|SCE)$} [get_full_name $p]] ? [continue] : $p}}]
+        set hold [lindex [find_timing_paths -path_delay min -to $inputs] 0]
+        if {$hold ne ""} {
+            set room [expr {min($room, [get_property $hold slack] - $hold_room)}]
+        }
+        set buffers [expr {min(2, int(ceil($need / [lindex $delay_step 0])), int(floor($room / [lindex $delay_step end])))}]
+        if {$buffers < 1} {
+            incr short
+            continue
+        }
+        dict lappend sets [list [get_full_name [get_nets -of_objects $clock_pin]] $buffers] [get_full_name $clock_pin]
+        incr count
+    }
+    puts "skew_late_registers: $count registers under $target ns in [dict size $sets] sets; $short without room"
+    if {![dict size $sets]} return
+    edit_routed {
+        set nets {}
+        dict for {key pins} $sets {
+            lassign $key leaf buffers
+            lappend nets $leaf
+            set x 0.0
+            set y 0.0
+            foreach pin $pins {
+                lassign [pin_location [get_pins $pin]] px py
+                set x [expr {$x + $px / [llength $pins]}]
+                set y [expr {$y + $py / [llength $pins]}]
+            }
+            # A stronger buffer for a larger set keeps the clock edges sharp
+            set size [expr {[llength $pins] > 24 ? 16 : [llength $pins] > 10 ? 8 : 4}]
+            for {set i 0} {$i < $buffers} {incr i} {
+                set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell ${master}_$size -location [list $x $y] \
+                    -buffer_name skew_buffer -net_name skew_net]
+                lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+            }
+        }
+        lsort -unique $nets
+    }
+}
+
+# Delay cells in front of scan inputs that miss hold by the margin, as
+# many as the miss needs at the given delay each; the chains' hops have
+# time to spare in shift mode.
+proc pad_scan_holds {margin cell delay} {
+    set pads {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {![string match */SCD $pin] || [dict exists $pads $pin]} continue
+        dict set pads $pin [expr {min(2, int(ceil(($margin - [get_property $path slack]) / $delay)))}]
+    }
+    puts "pad_scan_holds: [dict size $pads] scan inputs under $margin ns"
+    if {![dict size $pads]} return
+    edit_routed {
+        set nets {}
+        dict for {pin count} $pads {
+            lassign [pin_location [get_pins $pin]] x y
+            for {set i 0} {$i < $count} {incr i} {
+                lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+                insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name hold_pad -net_name hold_pad_net
+            }
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+        lsort -unique $nets
+    }
+}
+
+# The other side of useful skew: registers that launch paths under the
+# target, whose own inputs have room and whose paths out meet hold with
+# room, take their clock from the net ahead of their leaf buffer, which
+# comes about 0.3 ns earlier at the slow corner. Only plain clock buffers
+# are skipped so; gates and inverters are not.
+proc early_launch_registers {target step hold_room} {
+    set moves [dict create]
+    set short 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+        if {[regexp {/(RESET_B|SET_B)$} [get_full_name [get_property $path endpoint]]]} continue
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell eq ""} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin eq "" || [dict exists $moves [get_full_name $clock_pin]]} continue
+        set leaf [get_nets -of_objects $clock_pin]
+        set buffer [get_cells -of_objects [get_pins -of_objects $leaf -filter "direction==output"]]
+        if {![string match *__clkbuf_* [get_property $buffer ref_name]] || [string match skew_buffer* [get_full_name $buffer]]} continue
+        set inputs [lmap p [get_pins -of_objects $cell -filter "direction==input"] {expr {[regexp {/(CLK|SCD|SCE)$} [get_full_name $p]] ? [continue] : $p}}]
+        set in [lindex [find_timing_paths -path_delay max -to $inputs] 0]
+        # Hold on the chains' scan inputs is left to pad_scan_holds
+        set hold 1.0
+        foreach out [find_timing_paths -path_delay min -from $cell -group_path_count 50 -endpoint_path_count 1] {
+            if {![string match */SCD [get_full_name [get_property $out endpoint]]]} {
+                set hold [expr {min($hold, [get_property $out slack])}]
+            }
+        }
+        if {($in ne "" && [get_property $in slack] - $target < $step) || $hold - $hold_room < $step} {
+            incr short
+            continue
+        }
+        dict set moves [get_full_name $clock_pin] [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+    }
+    puts "early_launch_registers: [dict size $moves] registers launch paths under $target ns with room; $short without"
+    if {![dict size $moves]} return
+    edit_routed {
+        set nets {}
+        dict for {pin parent} $moves {
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            lappend nets [[$iterm getNet] getName] $parent
+            $iterm disconnect
+            $iterm connect [[block] findNet $parent]
         }
         lsort -unique $nets
     }

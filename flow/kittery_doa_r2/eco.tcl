@@ -10,3 +10,29 @@ source [file join [file dirname [info script]] .. kittery_doa eco.tcl]
 # only buffers the scan outputs and resizes slow drivers, and sign-off
 # read 6 pins over the slew limit.
 set shift_eco_rounds 0
+
+# Useful skew after the timing rounds: registers under the target with room
+# on their paths out get one or two clock buffers (0.25 to 0.4 ns each at
+# the slow corner), then the chains' hops are padded for hold and the
+# rounds run again
+set skew_target     0.1
+set skew_passes     2
+set skew_step       {0.25 0.4}
+set skew_hold_room  0.1
+set skew_eco_rounds 2
+set skew_repair_options {}
+# Hold margin for the padded scan inputs: the ECO extracts with the maximum
+# RC rules, sign-off's fast corner reads the minimum ones
+set scan_hold_margin 0.02
+
+# Reset lines to the registers whose recovery the reset tree misses
+set reset_line_slack 0.5
+
+# Far loads of long wires over the slew aim get a buffer of their own
+set split_slew_limit 0.42
+set split_reach      250
+set upsize_registers 0
+set resize_passes    2
+# Registers and hold buffers whose output wires are still over the slew aim
+# get a buffer beside them
+set register_slew_limit 0.36

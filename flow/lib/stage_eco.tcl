@@ -16,6 +16,21 @@ set_propagated_clock [all_clocks]
 set_max_transition 0.42 [current_design]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 eco_round $eco_rounds {}
+# Revision 2: useful skew on the registers that still miss, hold on the
+# chains' hops that it costs, and more rounds
+if {[info exists skew_target]} {
+    extract_parasitics -for_timing -ext_model_file $eco_rules
+    for {set pass 1} {$pass <= $skew_passes} {incr pass} {
+        skew_late_registers $skew_target $skew_step $skew_hold_room sky130_fd_sc_hd__clkbuf
+        early_launch_registers $skew_target [lindex $skew_step end] $skew_hold_room
+    }
+    pad_scan_holds $scan_hold_margin sky130_fd_sc_hd__clkdlybuf4s50_1 0.2
+    set eco_repair_options $skew_repair_options
+    eco_round $skew_eco_rounds {}
+}
+if {[info exists reset_line_slack]} {
+    reset_lines u_rst_relay.release_q* $reset_line_slack 300 400 sky130_fd_sc_hd__buf_8
+}
 report_placed_timing eco
 
 save_stage $build_dir 10_eco

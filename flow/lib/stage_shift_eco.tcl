@@ -27,6 +27,16 @@ if {$shift_eco_rounds > 0} {
 extract_parasitics -exact -for_timing -ext_model_file $eco_rules
 buffer_output_ports sky130_fd_sc_hd__buf_4
 resize_routed [dict merge [slow_drivers $upsize_strength] [heavy_macro_loads $macro_output_load]]
+if {[info exists split_slew_limit]} {
+    split_far_loads $split_slew_limit $split_reach sky130_fd_sc_hd__buf_8
+}
+if {[info exists register_slew_limit]} {
+    buffer_register_outputs $register_slew_limit sky130_fd_sc_hd__buf_4
+}
+# Later passes size the drivers of the inputs that the first made larger
+for {set pass 2} {$pass <= $resize_passes} {incr pass} {
+    resize_routed [slow_drivers $upsize_strength]
+}
 puts "resize_routed: [llength [limit_violators max_slew]] pins over the slew limits, [llength [limit_violators max_capacitance]] over the load limits after"
 report_placed_timing shift_eco
 report_check_types -max_slew -max_capacitance -violators
