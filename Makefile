@@ -227,17 +227,21 @@ routed-checks: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 $(ROUTED_CHECKS): routed-checks-%:
 	$(SIGNOFF) signoff/$*.toml --only routing,slack --out $(ROUTED_CHECKS_DIR)/$* -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of the routed layouts (about an hour and 30 GB a revision:
-# one at a time, outside CI), and the project's own checks of the same
-# layouts. Every step runs though an earlier one fails, and make then fails.
+# Whole sign-off of the routed layouts with the release bars (about an hour
+# and 30 GB a revision: one at a time, outside CI), and the project's own
+# checks of the same layouts: layout and pin comparison, scan shift and
+# four-state on both final netlists, outline and utilization, clock report,
+# hand-off views and their check, equivalence of every netlist. Every step
+# runs though an earlier one fails, and make then fails. Under the release
+# bars a row of signoff/pending fails as well.
 SIGNOFF_RUNS := $(addprefix signoff-,$(REVISIONS))
 .PHONY: $(SIGNOFF_RUNS) netlist-checks-r2
 
 signoff: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
-	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 equivalence
+	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 clock views equivalence
 
 $(SIGNOFF_RUNS): signoff-%:
-	$(SIGNOFF) signoff/$*.toml --out $(BUILD)/signoff/$*
+	$(SIGNOFF) signoff/$*.toml --release --out $(BUILD)/signoff/$*
 
 # Scan shift and four-state checks on revision 2's final netlist
 netlist-checks-r2:

@@ -56,6 +56,7 @@ if {$north_strip > 0} {
 
 set cells 0.0
 set taps 0.0
+set count 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} continue
@@ -64,12 +65,26 @@ foreach inst [[block] getInsts] {
         set taps [expr {$taps + $area}]
     } else {
         set cells [expr {$cells + $area}]
+        incr count
     }
 }
 figure cells $cells
 figure taps $taps
 set use [figure utilization [expr {($cells + $taps) / $free}]]
 report_line [format "cells      %.0f um2 and %.0f um2 of taps, utilization %.1f%%" $cells $taps [expr {100 * $use}]]
+# Cell count of the database (taps, decap and fill left out) beside the
+# synthesized netlist's
+set synthesized_count 0
+set channel [open $env(NETLIST)]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s+sky130_fd_sc_hd__\S+\s+\S+\s*\(} $line]} {
+        incr synthesized_count
+    }
+}
+close $channel
+figure "cell count" $count
+figure "synthesized count" $synthesized_count
+report_line [format "count      %d cells (taps, decap and fill left out), %d in the synthesized netlist" $count $synthesized_count]
 
 # The derivation for the present netlist
 lassign [netlist_area $env(NETLIST)] synthesized scan
