@@ -31,3 +31,12 @@ r13,kittery_doa_r2,density 0.70 (87302 cells) shift-mode rounds as revision 1,si
 r13,kittery_doa_r2,density 0.70 (87302 cells) no shift-mode rounds port buffers,sign-off slack only,func and shift,-0.464,-44.07,0.040,,,,,r13_clock_and_revision2.rst
 r13,kittery_doa,density 0.60 (87302 cells) as r12,sign-off,func and shift,0.041,0.000,0.111,,,0,1479490,r13_clock_and_revision2.rst
 r13,kittery_doa_r2,density 0.70 (87302 cells) no shift-mode rounds port buffers,sign-off,func and shift,-0.464,-44.07,0.040,,,0,1509300,r13_clock_and_revision2.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 2,sign-off slack only,func and shift,-0.322,,0.019,,,,,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 6,sign-off slack only,func and shift,-0.3085,-5.982,0.019,,,,,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 7,sign-off slack only,func and shift,-0.305,-5.738,0.019,,,,,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 11 (adopted),sign-off slack only,func and shift,-0.305,-5.749,0.019,,,,,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 12,sign-off slack only,func and shift,-0.341,-4.148,0.020,,,,,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 14,sign-off slack only,func and shift,-0.344,-8.323,-0.003,,,,,r14_revision2_eco.rst
+r14,kittery_doa,density 0.60 (87302 cells) as r12,sign-off release,func and shift,0.041,0.000,0.111,,,0,1479490,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 11,sign-off release,func and shift,-0.305,-5.749,0.019,,,0,1512569,r14_revision2_eco.rst
+r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 15,sign-off slack only,func and shift,-0.331,-8.909,-0.0001,,,,,r14_revision2_eco.rst
