@@ -178,3 +178,10 @@ list with its cause (trials 13 to 15).
 
 ``make signoff`` ends with a failure, as it must while revision 2 misses.
 
+
+A clean clone of commit ``168ed45`` ran ``.ci/run`` to its end (exit 0,
+48 minutes at 7 threads a revision): ``make ci`` on a new build folder
+under /var/cache, which the script removed at the end. Sign-off's routing
+and slack checks passed on revision 1 and ended OPEN on revision 2 (the
+pending setup row), and the equivalence checker proved every netlist of
+both flows.
