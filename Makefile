@@ -216,13 +216,13 @@ early: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 # Router DRC, unrouted nets and negative slack of both final layouts, as
 # sign-off's routing and slack checks judge them. A miss that
 # signoff/pending lists leaves the verdict open, which passes. Both
-# revisions are judged though the first fails.
+# revisions are judged side by side, at 7 jobs each, though one fails.
 ROUTED_CHECKS     := $(addprefix routed-checks-,$(REVISIONS))
 ROUTED_CHECKS_DIR := $(BUILD)/signoff-ci
 .PHONY: $(ROUTED_CHECKS)
 
 routed-checks: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
-	$(MAKE) -k $(ROUTED_CHECKS)
+	$(MAKE) -k -j2 SIGNOFF_JOBS=7 $(ROUTED_CHECKS)
 
 $(ROUTED_CHECKS): routed-checks-%:
 	$(SIGNOFF) signoff/$*.toml --only routing,slack --out $(ROUTED_CHECKS_DIR)/$* -j $(SIGNOFF_JOBS)
@@ -266,6 +266,6 @@ include flow/views.mk
 ci: model units function xcheck-rtl
 	$(MAKE) synth
 	$(MAKE) -j2 layout
-	$(MAKE) reports
+	$(MAKE) -j2 reports
 	$(MAKE) check early scan-shift routed-checks
 	$(MAKE) equivalence
