@@ -185,3 +185,7 @@ under /var/cache, which the script removed at the end. Sign-off's routing
 and slack checks passed on revision 1 and ended OPEN on revision 2 (the
 pending setup row), and the equivalence checker proved every netlist of
 both flows.
+
+With the two revisions' routed checks and the placed reports run side by
+side (commit ``28f0df2``), a clean clone's ``.ci/run`` passed again in 37
+minutes.
