@@ -26,13 +26,13 @@ kittery_doa_r2,core_area_um2,5.48054e+06
 kittery_doa_r2,die_area_um2,5.54556e+06
 kittery_doa_r2,excepted_endpoints,308
 kittery_doa_r2,exceptions,14
-kittery_doa_r2,hold_slack_ns,0.018573
+kittery_doa_r2,hold_slack_ns,0.02654
 kittery_doa_r2,lane_cycles_per_detection,3072
 kittery_doa_r2,latency_over_scan_cycles,1235
 kittery_doa_r2,max_delays_ns,9.615
 kittery_doa_r2,period_ns,9.615
 kittery_doa_r2,power_mw,216.192
-kittery_doa_r2,setup_slack_ns,-0.305336
+kittery_doa_r2,setup_slack_ns,0.055191
 kittery_doa_r2,synth_cells,87292
 kittery_doa_r2,timed_endpoints,103912
 kittery_doa_r2,wire_length_um,7.25276e+06

@@ -10,14 +10,17 @@
 # registers, and registers taken to the net ahead of their leaf buffer,
 # which crosses the band. The first get drive 8; the second, in groups of
 # nearby registers, a clock buffer of their own on that net, which keeps
-# most of their earlier edge. Capture registers that still miss setup, and
-# whose paths out and hold at the fast corner leave room, then get one
-# clock buffer more, sized by the registers that it drives, and the rounds
-# run again.
+# most of their earlier edge. Capture registers that still miss setup, with
+# 0.15 ns on their paths out and 0.15 ns of hold at the fast corner over the
+# skew passes' margin, then get one clock buffer more, sized by the
+# registers that it drives (about 0.2 ns at the slow corner), and two
+# timing rounds repair what that costs their paths out. The ECO reads those
+# paths up to 0.18 ns worse than sign-off; at 0.25 ns of room the worst
+# capture register was left out (run record r15).
 set clock_pin_slew     0.235
 set tap_reach          120
 set last_skew_target   0.02
-set last_skew_setup    0.25
+set last_skew_setup    0.15
 set last_skew_hold     0.15
 set last_eco_rounds    2
 
