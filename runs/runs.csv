@@ -40,3 +40,14 @@ r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 14,sign-off slac
 r14,kittery_doa,density 0.60 (87302 cells) as r12,sign-off release,func and shift,0.041,0.000,0.111,,,0,1479490,r14_revision2_eco.rst
 r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 11,sign-off release,func and shift,-0.305,-5.749,0.019,,,0,1512569,r14_revision2_eco.rst
 r14,kittery_doa_r2,density 0.70 (87302 cells) skew passes trial 15,sign-off slack only,func and shift,-0.331,-8.909,-0.0001,,,,,r14_revision2_eco.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) solver region 1500-3500,global route,flow,-1.550,-850.468,0.027,,,not routed,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) solver region 1100-3300,global route,flow,-3.654,-2564.940,0.004,,,not routed,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) lanes and rows region,global route,flow,-7.207,-7859.903,0.035,,,not routed,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.76 (87302 cells),global route,flow,-2.396,-815.627,-0.082,,,not routed,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.82 (87302 cells),global route,flow,-3.156,-1587.258,-0.039,,,not routed,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 17,sign-off slack only,func and shift,-0.2575,,0.026,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 18,sign-off slack only,func and shift,-0.0784,,0.026,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 20,sign-off slack only,func and shift,-0.042,-0.051,0.026,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 22,sign-off slack only,func and shift,-0.0455,-0.060,0.017,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 24,sign-off slack only,func and shift,-0.0453,-0.056,0.026,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 23 (adopted),sign-off slack only,func and shift,0.055,0.000,0.027,,,,,r15_revision2_clock_pass.rst
