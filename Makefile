@@ -22,7 +22,7 @@ all: flow
 RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl fill.tcl)
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) flow/lib/views.tcl,$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -69,7 +69,7 @@ $(BUILD)/$(1)/views/done: $(BUILD)/$(1)/views.stamp
 	touch $$@
 
 $(BUILD)/$(1)/floorplan.stamp: $(SYNTH_DIR)/1_synth.v $(BUILD)/$(1)/views/done FORCE
-	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(PLACE_LIB) $(filter-out %/clock.tcl %/eco.tcl %/clock_pass.tcl,$(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl))
+	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(PLACE_LIB) $(filter-out %/clock.tcl %/eco.tcl,$(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call stage,$(1),floorplan)
@@ -100,7 +100,7 @@ $(BUILD)/$(1)/eco.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/shift_eco.stamp: FORCE
-	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl flow/$(1)/clock_pass.tcl) flow/lib/stage_shift_eco.tcl $(SDC)
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_shift_eco.tcl flow/lib/clock_pass.tcl $(SDC)
 
 $(BUILD)/$(1)/final.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py

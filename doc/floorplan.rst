@@ -309,6 +309,12 @@ beat the builder's tree at global route in both revisions. The builder's
 tree stays; on the global route it reads 8.5 to 9.9 ns with about 1 ns of
 skew, which the repairs at global route and after routing meet path by
 path.
+After routing, the ECO of both revisions gives registers that still miss
+setup a later clock (one or two clock buffers ahead of their clock pins)
+or an earlier one (the net ahead of their leaf buffer) where their other
+paths have room, and a last pass buffers clock pins over the slew aim and
+gives the capture registers left a further buffer; this offset is on
+purpose and widens the tree's range at the final layout (run record r15).
 
 Every flop becomes its scan twin after the floorplan, with SCE on
 ``scan_en``. After global placement the flops are stitched into eight

@@ -1,14 +1,16 @@
-=================================================
-r15: revision 2's last clock pass, and sign-off
-=================================================
+=====================================================================
+r15: the last clock pass, revision 1 on revision 2's ECO, and release
+=====================================================================
 
 r15 starts from commit ``48757fa`` (release 1.0): revision 1 signed off,
 revision 2 at setup -0.305 ns on 70 endpoints and 43 clock pins over the
 slew limit at tt (r14). It tried placements of revision 2 at global route,
 read the remaining misses on r14's release layout with the sign-off
-parasitics, and added a last clock pass to revision 2's routed ECO. Layout
-runs were made at 7 threads; sign-off of each trial is ``signoff run
---only slack,electrical,clocks`` on its final DEF.
+parasitics, added a last clock pass to revision 2's routed ECO, and then
+gave revision 1 the same ECO. Layout runs of the trials in sections 1 to 3
+were made at 7 threads, those of section 4 at 6; sign-off of each trial is
+``signoff run --only slack,electrical,clocks`` on its final DEF unless a
+table says otherwise.
 
 1. Placement trials at global route
 ===================================
@@ -77,8 +79,8 @@ OpenSTA on sign-off's files, not a check):
 ======================
 
 Revision 2's shift-mode stage now ends with a pass in functional mode
-(``clock_pass.tcl`` beside its settings; revision 1 has none, and its
-final DEF keeps the sha256 ``85bc6ece...``):
+(at first beside revision 2's settings, with revision 1's final DEF
+unchanged; section 4 gives it to both revisions):
 
 1. Register clock pins over 0.235 ns at ss in the ECO's extraction: skew
    buffers of drive 4 that drive them become drive 8; registers on the
@@ -114,3 +116,63 @@ endpoints left were ``u_solver.lanes[1].u_lane.window[21]`` to
 0.33 ns on its paths out at sign-off but 0.15 ns in the ECO's extraction,
 under the room asked. At 0.15 ns it takes a buffer, and the two rounds
 after it repair its paths out.
+
+4. Revision 1 takes the same ECO
+================================
+
+Revision 1's ECO had no useful skew and no last clock pass, and its
+result moved with small changes of placement (r12: -0.99 to -0.03 ns in
+the flow). Each trial below starts from revision 1's routed database of
+commit ``3cc652f`` (density 0.60, the signed-off layout) or from a layout of
+the same flow at a target density of 0.59 or 0.61, and runs the routed ECO
+with revision 1's present settings or with revision 2's useful skew
+(``skew_target`` and the rest) and last clock pass. Sign-off is
+``signoff run --only slack,electrical,clocks`` on the final DEF ("slack"
+alone where the table says so). The flow repeats byte for byte at 6, 7 and
+8 threads (the routed DEF of density 0.60 at 8 threads equals the one at
+7), so the thread count gives no second layout.
+
+===== ======= ================================ ========= ======= ============ ===========
+Trial Density ECO                              Setup     Hold    Electrical   Clocks
+                                                         (ns)
+===== ======= ================================ ========= ======= ============ ===========
+r15   0.60    present                          +0.041    +0.111  pass         pass
+tB    0.60    present, last clock pass         +0.092    +0.111  pass         pass
+tA    0.60    useful skew and last clock pass  +0.109    +0.078  pass         pass
+tC    0.59    present                          -0.253    +0.079  3 pins       n/m
+                                               (33 end-
+                                               points)
+tD    0.59    useful skew and last clock pass  +0.048    +0.050  3 pins       pass
+tE    0.61    present                          -2.907    +0.110  25 pins      n/m
+                                               (900 end-
+                                               points)
+tF    0.61    useful skew and last clock pass  +0.011    +0.059  25 pins      pass
+===== ======= ================================ ========= ======= ============ ===========
+
+The first row is the signed-off layout (sign-off figures of r12 to r14).
+
+- With the present ECO the result follows the layout: tC misses on
+  ``u_solver.desc[52]`` to ``u_solver.state[0]``, tE on the scan lane's
+  ``u_scan.bank_delay[25]`` to ``power_q_two[3]``. With revision 2's ECO
+  setup and hold are met on all three layouts. In tF the skew passes took
+  850 registers, and the last pass gave 1,104 capture registers a buffer
+  on 247 leaf nets; the rounds after it took the flow's setup from -1.97
+  to +0.009 ns.
+- The electrical misses are the layouts' own: the same pins fail with the
+  present ECO (tC, tE) and with revision 2's (tD, tF). At 0.59 they are the
+  inputs of the solver gate's two second-level tree buffers
+  (``clkbuf_2_0_0_u_solver__03499_``, 0.542 ns at ss against 0.5 ns), on a
+  net that the ECO does not touch; at 0.61, repair buffers' inputs on long
+  wires (up to 0.943 ns).
+- Clock skew at ss rises from 1.11 ns (tB) to 1.29 to 1.61 ns with the
+  skew passes, as in revision 2: the offsets are on purpose, and the
+  clocks check passes.
+
+Revision 1 now takes the same ECO settings as revision 2 (the useful skew
+and last clock pass live in revision 1's settings, which revision 2
+reads; the pass itself is in the flow library). Its final layout is tA's
+(DEF sha256 ``db5b8a13...``); revision 2's final DEF is unchanged
+(``891aca4d...``). This removes the dependence of revision 1's timing on
+where the tree's late branches fall for the three layouts tried; the tree
+itself, the cause named in r13, is unchanged, and the electrical misses of
+the other two densities are not repaired by the flow.

@@ -51,3 +51,9 @@ r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 20,sign-off 
 r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 22,sign-off slack only,func and shift,-0.0455,-0.060,0.017,,,,,r15_revision2_clock_pass.rst
 r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 24,sign-off slack only,func and shift,-0.0453,-0.056,0.026,,,,,r15_revision2_clock_pass.rst
 r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 23 (adopted),sign-off slack only,func and shift,0.055,0.000,0.027,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.60 (87302 cells) last clock pass (tB),sign-off slack only,func and shift,0.092,,0.111,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.60 (87302 cells) useful skew and last clock pass (tA; adopted),sign-off slack only,func and shift,0.109,,0.078,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.59 (87302 cells) present ECO (tC),sign-off slack only,func and shift,-0.253,-1.712,0.079,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.59 (87302 cells) useful skew and last clock pass (tD),sign-off slack only,func and shift,0.048,,0.050,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.61 (87302 cells) present ECO (tE),sign-off slack only,func and shift,-2.907,-390.3,0.110,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.61 (87302 cells) useful skew and last clock pass (tF),sign-off slack only,func and shift,0.011,,0.059,,,,,r15_revision2_clock_pass.rst

@@ -27,6 +27,38 @@ set macro_output_load 0.026
 set eco_repair_options {}
 set eco_rules        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
+# Useful skew after the timing rounds: registers under the target with room
+# on their paths out get one or two clock buffers (0.25 to 0.4 ns each at
+# the slow corner), then the chains' hops are padded for hold and the
+# rounds run again. Revision 2 needs it to close; revision 1 takes it too,
+# so that its closure rests less on where the tree's late branches fall
+# (run record r15, section 5).
+set skew_target     0.1
+set skew_passes     2
+set skew_step       {0.25 0.4}
+set skew_hold_room  0.1
+set skew_eco_rounds 2
+set skew_repair_options {}
+# Hold margin for the padded scan inputs: the ECO extracts with the maximum
+# RC rules, sign-off's fast corner reads the minimum ones
+set scan_hold_margin 0.02
+
+# Last clock pass (flow/lib/clock_pass.tcl), after the shift stage's limit
+# repairs. Clock pins over clock_pin_slew at ss in the ECO's extraction
+# (sign-off's 150 ps at tt is about 245 ps at ss) get a stronger skew
+# buffer or, in groups within tap_reach um, a clock buffer of their own.
+# Capture registers under last_skew_target with last_skew_setup of room on
+# their paths out and last_skew_hold of hold over the skew margin get one
+# clock buffer more; last_eco_rounds timing rounds follow. The ECO reads
+# those paths up to 0.18 ns worse than sign-off; at 0.25 ns of room the
+# worst capture register of revision 2 was left out (run record r15).
+set clock_pin_slew     0.235
+set tap_reach          120
+set last_skew_target   0.02
+set last_skew_setup    0.15
+set last_skew_hold     0.15
+set last_eco_rounds    2
+
 # Decap and fill are taken out for the repair's new cells and put back after.
 proc eco_round {rounds extract_args} {
     global eco_rules eco_hold_margin eco_repair_options signal_layers decap_cells fill_cells

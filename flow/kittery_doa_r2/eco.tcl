@@ -11,19 +11,7 @@ source [file join [file dirname [info script]] .. kittery_doa eco.tcl]
 # read 6 pins over the slew limit.
 set shift_eco_rounds 0
 
-# Useful skew after the timing rounds: registers under the target with room
-# on their paths out get one or two clock buffers (0.25 to 0.4 ns each at
-# the slow corner), then the chains' hops are padded for hold and the
-# rounds run again
-set skew_target     0.1
-set skew_passes     2
-set skew_step       {0.25 0.4}
-set skew_hold_room  0.1
-set skew_eco_rounds 2
-set skew_repair_options {}
-# Hold margin for the padded scan inputs: the ECO extracts with the maximum
-# RC rules, sign-off's fast corner reads the minimum ones
-set scan_hold_margin 0.02
+# Useful skew and the last clock pass as in revision 1's settings
 
 # Reset lines to the registers whose recovery the reset tree misses
 set reset_line_slack 0.5

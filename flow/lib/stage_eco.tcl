@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 set_max_transition 0.42 [current_design]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 eco_round $eco_rounds {}
-# Revision 2: useful skew on the registers that still miss, hold on the
-# chains' hops that it costs, and more rounds
+# Useful skew on the registers that still miss, hold on the chains' hops
+# that it costs, and more rounds
 if {[info exists skew_target]} {
     extract_parasitics -for_timing -ext_model_file $eco_rules
     for {set pass 1} {$pass <= $skew_passes} {incr pass} {

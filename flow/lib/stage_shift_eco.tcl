@@ -38,9 +38,9 @@ for {set pass 2} {$pass <= $resize_passes} {incr pass} {
     resize_routed [slow_drivers $upsize_strength]
 }
 puts "resize_routed: [llength [limit_violators max_slew]] pins over the slew limits, [llength [limit_violators max_capacitance]] over the load limits after"
-# A revision's last clock pass in functional mode, where it has one
-if {[file exists $env(BLOCK_DIR)/clock_pass.tcl]} {
-    source $env(BLOCK_DIR)/clock_pass.tcl
+# The last clock pass in functional mode, where the settings ask for it
+if {[info exists last_skew_target]} {
+    source [file join $flow_dir clock_pass.tcl]
     last_clock_pass
 }
 report_placed_timing shift_eco

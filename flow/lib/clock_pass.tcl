@@ -1,28 +1,20 @@
 # ============================================================================
-# clock_pass.tcl : kittery_doa revision 2, last clock pass of the routed ECO
+# clock_pass.tcl : last clock pass of the routed ECO
 # ============================================================================
 
 # The shift-mode stage runs this pass last, in functional mode, after the
-# limit repairs.
+# limit repairs, where a revision's ECO settings give last_skew_target.
 # Sign-off holds register clock pins to 150 ps at tt_025C_1v80, which is
 # about 245 ps at the slow corner (run record r15). The timing rounds'
 # useful skew leaves pins over it: skew buffers of drive 4 with up to ten
 # registers, and registers taken to the net ahead of their leaf buffer,
 # which crosses the band. The first get drive 8; the second, in groups of
 # nearby registers, a clock buffer of their own on that net, which keeps
-# most of their earlier edge. Capture registers that still miss setup, with
-# 0.15 ns on their paths out and 0.15 ns of hold at the fast corner over the
+# most of their earlier edge. Capture registers that still miss the target,
+# with room on their paths out and hold room at the fast corner over the
 # skew passes' margin, then get one clock buffer more, sized by the
-# registers that it drives (about 0.2 ns at the slow corner), and two
-# timing rounds repair what that costs their paths out. The ECO reads those
-# paths up to 0.18 ns worse than sign-off; at 0.25 ns of room the worst
-# capture register was left out (run record r15).
-set clock_pin_slew     0.235
-set tap_reach          120
-set last_skew_target   0.02
-set last_skew_setup    0.15
-set last_skew_hold     0.15
-set last_eco_rounds    2
+# registers that it drives (about 0.2 ns at the slow corner), and timing
+# rounds repair what that costs their paths out.
 
 proc firm_clock_pins {limit reach} {
     # Register clock pins over the limit, by the net that drives them
