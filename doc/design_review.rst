@@ -65,7 +65,7 @@ The findings and their state are listed in the following table.
      - High
      - Banks in the south row, queue and covariance in the north row, lanes in the north-east bay. About 170 tracks cross the band.
      - First placement's global route and congestion map
-     - closed: both revisions route with no router violation and pass sign-off's routing check (runs r13, r14); revision 2's band, 54 um shallower, crowds most: global route used 37,100 tracks of the adjusted capacity's margin there against 25,229 in revision 1, and its wires routed round the band carried revision 2's slew misses until the routed ECO buffered them (run r14); 559 to 1,332 nets cross each cut of the band, more than the 170 planned (run r04)
+     - closed: both revisions route with no router violation and pass sign-off's routing check (runs r13 to r15); revision 2's band, 54 um shallower, crowds most: global route used 37,100 tracks of the adjusted capacity's margin there against 25,229 in revision 1, and its wires routed round the band carried revision 2's slew misses until the routed ECO buffered them (run r14); 559 to 1,332 nets cross each cut of the band, more than the 170 planned (run r04)
    * - R8
      - The lane cluster had no room between the banks.
      - Medium
@@ -77,13 +77,13 @@ The findings and their state are listed in the following table.
      - High
      - Each macro row stands 10 um inside its die edge.
      - First routed layout
-     - closed: the routed layouts of both revisions have no open and no unrouted net, and sign-off's routing and LVS checks pass (runs r13, r14)
+     - closed: the routed layouts of both revisions have no open and no unrouted net, and sign-off's routing and LVS checks pass (runs r13 to r15)
    * - R10
      - A flow that repairs only func never repairs shift hold at ff.
      - Medium
      - The flow repairs with scan_en free.
      - Shift hold at ff in the first full sign-off run
-     - closed: hold in both modes at ff is +0.111 ns in revision 1 and +0.019 ns in revision 2 in the whole sign-off runs (run r14)
+     - closed: hold in both modes at ff is +0.078 ns in revision 1 and +0.027 ns in revision 2 in the whole sign-off runs (run r15)
    * - S1
      - A steering-load header clears grid-valid while five good detections are still ahead of it, so they lose their peaks.
      - High

@@ -8,11 +8,10 @@ subsystem (north). Revision 2 cedes a full-length strip off the north edge
 to the tracker's object-memory bank. Both carry the cell name
 ``kittery_doa``, so either can take the block's place in the chip.
 
-The figures on this page come from the views of commit ``e8e2c11``
-(``make views``), unless a figure names another run. Revision 2's layout is
-not signed off (run record r14) and may still change, so its view figures
-describe the present layout of commit ``e8e2c11`` only. Revision 1's final
-layout is the one signed off in run records r13 and r14.
+The figures on this page come from the views of commit ``d6cb410``
+(``make views`` in the release run of run record r15, section 5), unless a
+figure names another run. Both final layouts are the ones signed off in
+that run.
 
 1. Views
 ========
@@ -123,7 +122,7 @@ four threads both revisions' views take about two minutes.
 2. Outline and pins
 ===================
 
-The outlines are given below (final DEFs of commit ``e8e2c11``). The strip
+The outlines are given below (final DEFs of commit ``d6cb410``). The strip
 that revision 2 cedes is twenty rows deep and holds 9.3% of revision 1's
 free area, as the floorplan chapter (section 1.2) derives.
 
@@ -155,7 +154,7 @@ scan_in, scan_out (21)
 =========================== ====== ===== ================== ==================
 
 ``scripts/compare_pins.tcl`` compares revision 2's pins with revision 1's
-on the final DEFs. On the layouts of commit ``e8e2c11`` it ends as
+on the final DEFs. On the layouts of commit ``d6cb410`` it ends as
 follows::
 
   PASS pins of revision 2 against revision 1: 124 signal pins, 67 north pins moved 54.40 um south, 57 kept their place, supplies VDD,VSS, 0 faults
@@ -201,14 +200,14 @@ Sign-off computes the static drop with ideal supplies 1 um inside both ends
 of every strap, the points that the sign-off configuration lists, from the
 power of the workload test at tt_025C_1v80. The SRAMs' power comes from
 their views and the per-macro figures of the limits (5 mW for each 512x32
-and 4 mW for each 256x32). The whole sign-off runs of run record r14, made
-on the same final DEFs, give the following.
+and 4 mW for each 256x32). The whole sign-off runs of run record r15 (section 5),
+made on the same final DEFs, give the following.
 
 =========== ============ ====================== ======================
 Revision    Power        VDD drop               VSS drop
 =========== ============ ====================== ======================
-1           213.6 mW     12.3 mV (0.684%)       12.7 mV (0.703%)
-2           218.8 mW     12.8 mV (0.714%)       13.3 mV (0.737%)
+1           214.0 mW     12.4 mV (0.686%)       12.7 mV (0.705%)
+2           219.7 mW     12.9 mV (0.718%)       13.3 mV (0.741%)
 =========== ============ ====================== ======================
 
 The limit is 3% per rail. The chip's own drop from its bumps to the strap
@@ -226,19 +225,20 @@ The clock trees are deep, so the chip's tree must reach the block's clock
 pins earlier than its own port registers by the block's insertion delay.
 The timing models give the tree's paths from the clock pin to the
 registers, at zero transition on the clock pin, without derates. The skew
-is the longest less the shortest path. Revision 2's ``clk`` range is wider
-because its routed ECO delays some registers' clocks and takes others from
-ahead of their leaf buffers on purpose (run record r14, section 2).
+is the longest less the shortest path. Both revisions' ``clk`` ranges are wider
+than the tree's own because their routed ECO delays some registers' clocks
+and takes others from ahead of their leaf buffers on purpose (run record
+r14, section 2, and run record r15, sections 3 and 4).
 
 ============== ============= ================== ============== ================== ==============
 Corner         Clock         Revision 1 (ns)    Skew, rev. 1   Revision 2 (ns)    Skew, rev. 2
 ============== ============= ================== ============== ================== ==============
-ss_100C_1v60   clk           7.306 to 8.028     0.722          6.785 to 8.183     1.398
-ss_100C_1v60   trk_clk       4.532 to 4.591     0.059          4.038 to 4.113     0.075
-tt_025C_1v80   clk           3.988 to 4.381     0.393          3.700 to 4.469     0.769
-tt_025C_1v80   trk_clk       2.471 to 2.507     0.036          2.222 to 2.258     0.036
-ff_n40C_1v95   clk           2.630 to 2.860     0.230          2.432 to 2.906     0.474
-ff_n40C_1v95   trk_clk       1.620 to 1.646     0.026          1.461 to 1.489     0.028
+ss_100C_1v60   clk           7.306 to 8.345     1.039          6.786 to 8.192     1.406
+ss_100C_1v60   trk_clk       4.532 to 4.591     0.059          4.040 to 4.115     0.075
+tt_025C_1v80   clk           3.988 to 4.552     0.564          3.701 to 4.474     0.773
+tt_025C_1v80   trk_clk       2.472 to 2.507     0.035          2.223 to 2.260     0.037
+ff_n40C_1v95   clk           2.630 to 2.974     0.344          2.433 to 2.909     0.476
+ff_n40C_1v95   trk_clk       1.621 to 1.646     0.025          1.461 to 1.490     0.029
 ============== ============= ================== ============== ================== ==============
 
 The worst port arcs of the models are as follows, against the clock pin.
@@ -251,17 +251,17 @@ Corner         Clock    Setup,    Hold,     Clock to     Setup,    Hold,     Clo
                         rev. 1    rev. 1    output,      rev. 2    rev. 2    output,
                                             rev. 1                           rev. 2
 ============== ======== ========= ========= ============ ========= ========= ============
-ss_100C_1v60   clk      -3.478    6.123     8.999 to     -3.219    6.002     8.758 to
-                                            10.895                           10.661
-ss_100C_1v60   trk_clk  -1.891    3.635     5.543 to     -0.897    3.351     5.065 to
-                                            6.249                            5.794
-tt_025C_1v80   clk      -2.155    3.387     4.865 to     -1.958    3.288     4.710 to
-                                            5.801                            5.635
-tt_025C_1v80   trk_clk  -0.975    2.017     2.995 to     -0.545    1.872     2.749 to
+ss_100C_1v60   clk      -3.479    6.124     9.000 to     -3.221    6.003     8.759 to
+                                            10.896                           10.662
+ss_100C_1v60   trk_clk  -1.892    3.635     5.543 to     -0.899    3.353     5.067 to
+                                            6.250                            5.795
+tt_025C_1v80   clk      -2.156    3.387     4.865 to     -1.958    3.289     4.711 to
+                                            5.801                            5.636
+tt_025C_1v80   trk_clk  -0.975    2.017     2.995 to     -0.546    1.873     2.750 to
                                             3.299                            3.092
-ff_n40C_1v95   clk      -1.482    2.226     3.196 to     -1.304    2.154     3.076 to
-                                            3.764                            3.668
-ff_n40C_1v95   trk_clk  -0.766    1.329     1.953 to     -0.474    1.239     1.802 to
+ff_n40C_1v95   clk      -1.482    2.227     3.196 to     -1.304    2.154     3.076 to
+                                            3.765                            3.668
+ff_n40C_1v95   trk_clk  -0.766    1.330     1.953 to     -0.475    1.239     1.803 to
                                             2.148                            2.017
 ============== ======== ========= ========= ============ ========= ========= ============
 

@@ -176,3 +176,51 @@ reads; the pass itself is in the flow library). Its final layout is tA's
 where the tree's late branches fall for the three layouts tried; the tree
 itself, the cause named in r13, is unchanged, and the electrical misses of
 the other two densities are not repaired by the flow.
+
+5. Release runs
+===============
+
+``make signoff`` was run twice, each on a clean checkout with an empty build
+folder (``make synth``, ``make -j2 layout``, then ``make signoff``):
+
+- Commit ``3cc652f`` (revision 1 on its r12 ECO): 2 hours 3 minutes.
+  Revision 1 SIGNOFF PASS, revision 2 SIGNOFF PASS (30 checks each; setup
+  +0.041 and +0.055 ns), and every check of the project's own passed. The
+  final DEFs were revision 1's ``85bc6ece...`` and revision 2's
+  ``891aca4d...``. Section 4's change followed, so this run is not the
+  release.
+- Commit ``d6cb410`` (both revisions on one ECO): layout 15 minutes, then,
+  after the first run had ended, sign-off and the project's checks 1 hour
+  57 minutes. The final DEFs are revision 1's ``db5b8a13...`` (trial tA)
+  and revision 2's ``891aca4d...``. Both end SIGNOFF PASS with the release
+  bars (30 checks passed; frozen, rebuilt, levels and faults not
+  applicable), and every project check passed: layout and floorplan check
+  of both, pin comparison, scan shift through the 8 chains and four-state
+  on both final netlists, outline placed and final, clock report, views and
+  their check, and the equivalence of every netlist. Excerpt: the r15
+  sign-off report beside this record (verdicts and the two worst paths of
+  each mode, corner and check).
+
+============================== ==================== ====================
+Figure (``d6cb410`` run)       Revision 1           Revision 2
+============================== ==================== ====================
+Setup, ss                      +0.109 ns            +0.055 ns
+Hold, worst corner             +0.078 ns (ff)       +0.027 ns (ff)
+Worst setup path               lanes[1] window[19]  u_scan.bank_delay[25]
+                               to u_plus_v_q[11]    to power_i_two[5]
+IR drop, VDD / VSS             0.686% / 0.705%      0.718% / 0.741%
+Power, workload at tt          214.0 mW             219.7 mW
+Cells, final                   131,063              132,676
+Utilization, final             54.0%                60.6%
+clk tree, ss (views)           7.306 to 8.345 ns    6.786 to 8.192 ns
+============================== ==================== ====================
+
+A clean clone's CI run (``.ci/run``, ``make ci``) of ``d6cb410`` passed in
+45 minutes, beside the second release run's sign-off.
+
+``runs/signoff.csv`` takes revision 1's new setup and hold figures from
+``signoff run signoff/kittery_doa.toml --only slack,electrical --record``
+on the same final DEF. Its power, cell area and wire length rows for
+revision 1 are still those of r12's layout (213.6 mW against 214.0 mW in
+the release run), since only a whole run with ``--record`` writes them and
+none was made on this layout.

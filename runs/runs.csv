@@ -57,3 +57,5 @@ r15,kittery_doa,density 0.59 (87302 cells) present ECO (tC),sign-off slack only,
 r15,kittery_doa,density 0.59 (87302 cells) useful skew and last clock pass (tD),sign-off slack only,func and shift,0.048,,0.050,,,,,r15_revision2_clock_pass.rst
 r15,kittery_doa,density 0.61 (87302 cells) present ECO (tE),sign-off slack only,func and shift,-2.907,-390.3,0.110,,,,,r15_revision2_clock_pass.rst
 r15,kittery_doa,density 0.61 (87302 cells) useful skew and last clock pass (tF),sign-off slack only,func and shift,0.011,,0.059,,,,,r15_revision2_clock_pass.rst
+r15,kittery_doa,density 0.60 (87302 cells) useful skew and last clock pass,sign-off release,func and shift,0.109,0.000,0.078,,,0,1480252,r15_revision2_clock_pass.rst
+r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 23,sign-off release,func and shift,0.055,0.000,0.027,,,0,1514251,r15_revision2_clock_pass.rst

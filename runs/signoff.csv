@@ -8,13 +8,13 @@ kittery_doa,die_area_um2,5.80776e+06
 kittery_doa,die_aspect,4.00003
 kittery_doa,excepted_endpoints,308
 kittery_doa,exceptions,14
-kittery_doa,hold_slack_ns,0.11115
+kittery_doa,hold_slack_ns,0.078346
 kittery_doa,lane_cycles_per_detection,3072
 kittery_doa,latency_over_scan_cycles,1235
 kittery_doa,max_delays_ns,9.615
 kittery_doa,period_ns,9.615
 kittery_doa,power_mw,213.597
-kittery_doa,setup_slack_ns,0.041036
+kittery_doa,setup_slack_ns,0.108693
 kittery_doa,synth_cells,87292
 kittery_doa,timed_endpoints,103908
 kittery_doa,wire_length_um,6.58053e+06
