@@ -48,13 +48,15 @@ $(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqche
 # the scan outputs taken off. The placed netlist is proved against the RTL,
 # guided by the synthesis stages, and the netlist of the last stage of the
 # flow that exists against the placed one, register by register.
-EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco final
+EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares final
 eqcheck_database = $(lastword $(BUILD)/$(1)/6_detail_place.odb \
     $(wildcard $(foreach stage,$(EQCHECK_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 
+eqcheck_last_job = tools/eqcheck/$(if $(filter %/12_spares.odb %/final.odb,$(call eqcheck_database,$(1))),spares,step).yaml
+
 define eqcheck_layout
 $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_database,$(1)) \
-        $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/layout.yaml tools/eqcheck/step.yaml \
+        $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/layout.yaml $(call eqcheck_last_job,$(1)) \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/placed/in $$(@D)/last/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/6_detail_place.odb,$$(@D)/placed)
@@ -63,7 +65,7 @@ $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_databa
 	cp $$(@D)/placed/in/netlist.v $$(@D)/last/in/golden.v
 	$$(call eqcheck_reference,$$(@D)/placed,--remove-port scan_out)
 	$$(call eqcheck_run,$$(@D)/placed,tools/eqcheck/layout.yaml)
-	$$(call eqcheck_run,$$(@D)/last,tools/eqcheck/step.yaml)
+	$$(call eqcheck_run,$$(@D)/last,$(call eqcheck_last_job,$(1)))
 	touch $$@
 endef
 
@@ -71,15 +73,48 @@ $(foreach revision,$(EQCHECK_REVISIONS),$(eval $(call eqcheck_layout,$(revision)
 
 # Each routed stage's netlist against the placed one, register by register,
 # so that every netlist of the flow is proved and not only the last
-EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco
+# The spare stage's netlist takes its own job, which lets the spare flops
+# stand unread.
+EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares
+eqcheck_job       = tools/eqcheck/$(if $(filter 12_spares,$(1)),spares,step).yaml
 define eqcheck_step
-$(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb tools/eqcheck/step.yaml \
+$(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb $(call eqcheck_job,$(2)) \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/$(2).odb,$$(@D))
 	cp $(EQCHECK_DIR)/$(1)/placed/in/netlist.v $$(@D)/in/golden.v
-	$$(call eqcheck_run,$$(@D),tools/eqcheck/step.yaml)
+	$$(call eqcheck_run,$$(@D),$(call eqcheck_job,$(2)))
 	touch $$@
 endef
 $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(eval $(call eqcheck_step,$(revision),$(step)))))
 equivalence-steps: $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(EQCHECK_DIR)/$(revision)/$(step)/pass))
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the netlists with the EXTRA change, against the patched RTL
+# ----------------------------------------------------------------------------
+# The patched copy's synthesized netlist against its RTL, and each layout
+# with the change against that RTL, guided by the patched synthesis stages.
+ECO_EQ_SYNTH := $(BUILD)/eco/synth
+ECO_EQ_RTL    = $(sort $(wildcard $(BUILD)/eco/src/rtl/*.v))
+
+eqcheck_eco_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I $(BUILD)/eco/src/rtl \
+    --threads $(EQCHECK_THREADS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings \
+    $(ECO_EQ_RTL) > $(1)/ref.log 2>&1
+
+.PHONY: equivalence-eco
+equivalence-eco: $(EQCHECK_DIR)/eco_synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)_eco/pass)
+
+$(EQCHECK_DIR)/eco_synth/pass: $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/synth.yaml tools/equivalence.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(ECO_EQ_SYNTH)/1_synth.v $(@D)/in/netlist.v
+	cp -r $(ECO_EQ_SYNTH)/stages $(@D)/in/stages
+	$(call eqcheck_eco_reference,$(@D))
+	$(call eqcheck_run,$(@D),tools/eqcheck/synth.yaml)
+
+$(EQCHECK_DIR)/%_eco/pass: $(BUILD)/%_eco/final.odb $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/eco.yaml \
+        tools/eqcheck/write_netlist.tcl tools/equivalence.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call eqcheck_netlist,$(BUILD)/$*_eco/final.odb,$(@D))
+	cp -r $(ECO_EQ_SYNTH)/stages $(@D)/in/stages
+	$(call eqcheck_eco_reference,$(@D),--remove-port scan_out)
+	$(call eqcheck_run,$(@D),tools/eqcheck/eco.yaml)
