@@ -10,7 +10,7 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all flow synth layout pictures clock eco reports early check outline routed-checks signoff FORCE
+.PHONY: all flow synth layout eco-layout pictures clock eco reports early check outline routed-checks signoff FORCE
 all: flow
 
 # ============================================================================
@@ -22,8 +22,9 @@ all: flow
 RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl)
-PLACE_LIB  := $(filter-out $(ROUTE_LIB) flow/lib/views.tcl,$(FLOW_LIB))
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl)
+CHANGE_LIB := $(addprefix flow/lib/,stage_change.tcl change.tcl)
+PLACE_LIB  := $(filter-out $(ROUTE_LIB) $(CHANGE_LIB) flow/lib/views.tcl flow/lib/picture.tcl,$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
@@ -31,8 +32,9 @@ SRAM_LEF   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 REVISIONS  := kittery_doa kittery_doa_r2
 
 # The routed stage that the final database, DEF and GDS are written from:
-# the timing ECO on the routed database and its limit repair in shift mode
-FINAL_FROM := 11_shift_eco.odb
+# the spare cells in the layout of the timing ECO and its limit repair in
+# shift mode
+FINAL_FROM := 12_spares.odb
 SYNTH_DIR  := $(BUILD)/kittery_doa
 
 flow: layout reports pictures
@@ -69,7 +71,7 @@ $(BUILD)/$(1)/views/done: $(BUILD)/$(1)/views.stamp
 	touch $$@
 
 $(BUILD)/$(1)/floorplan.stamp: $(SYNTH_DIR)/1_synth.v $(BUILD)/$(1)/views/done FORCE
-	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(PLACE_LIB) $(filter-out %/clock.tcl %/eco.tcl,$(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl))
+	@$(STAMP) $$@ $(SYNTH_DIR)/1_synth.v $(SDC) $(PLACE_LIB) $(filter %/setup.tcl %/floorplan.tcl,$(wildcard flow/kittery_doa/*.tcl flow/$(1)/*.tcl))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call stage,$(1),floorplan)
@@ -102,6 +104,10 @@ $(BUILD)/$(1)/eco.stamp: FORCE
 $(BUILD)/$(1)/shift_eco.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_shift_eco.tcl flow/lib/clock_pass.tcl $(SDC)
 
+$(BUILD)/$(1)/spares.stamp: FORCE
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl flow/kittery_doa/spares.tcl flow/$(1)/spares.tcl) \
+	    flow/lib/stage_spares.tcl flow/lib/spares.tcl flow/lib/fill.tcl tools/layout.tcl
+
 $(BUILD)/$(1)/final.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py
 
@@ -128,6 +134,12 @@ $(BUILD)/$(1)/10_eco.odb: $(BUILD)/$(1)/9_detail_route.odb $(BUILD)/$(1)/eco.sta
 $(BUILD)/$(1)/11_shift_eco.odb: $(BUILD)/$(1)/10_eco.odb $(BUILD)/$(1)/shift_eco.stamp
 	$$(call stage,$(1),shift_eco)
 
+# Spare cell clusters in the free sites of the routed layout
+$(BUILD)/$(1)/12_spares.odb: $(BUILD)/$(1)/11_shift_eco.odb $(BUILD)/$(1)/spares.stamp
+	$$(call stage,$(1),spares)
+
+$(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/12_spares.odb
+
 $(BUILD)/$(1)/utilization.txt: $(BUILD)/$(1)/6_detail_place.odb scripts/utilization.tcl scripts/regions.tcl
 	$$(call layout_script,$(1),6_detail_place,utilization,$$@)
 
@@ -147,6 +159,9 @@ $(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/8_global_route.odb
 $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/final.odb
 	$$(call picture,$(1),final,layout,$$@)
 
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/final.odb scripts/spares_picture.py
+	python3 scripts/spares_picture.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/views $(BUILD)/$(1)/spares.tsv $$@
+
 $(BUILD)/$(1)/clock.txt: $(BUILD)/$(1)/7_clock.odb scripts/clock_report.tcl
 	BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_STAGE=7_clock $$(LAYOUT) scripts/clock_report.tcl > $$@ 2>&1
 
@@ -157,6 +172,9 @@ $(BUILD)/$(1)/outline_final.txt: $(BUILD)/$(1)/final.odb $(SYNTH_DIR)/1_synth.v 
 	$$(call outline_check,$(1),final,$$@)
 
 runs/$(1)_%.png: $(BUILD)/$(1)/%.png
+	cp $$< $$@
+
+runs/$(1)_spares.tsv: $(BUILD)/$(1)/spares.tsv
 	cp $$< $$@
 endef
 
@@ -179,13 +197,39 @@ picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3
 
 $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
+# ============================================================================
+# Release 1.2: the EXTRA status change, metal-only, on each revision's final
+# layout with spares
+# ============================================================================
+# The base layouts above stay as their scripts make them; the change is a
+# stage on their final databases, in a folder of its own.
+CHANGE_FILES := flow/lib/stage_change.tcl flow/lib/change.tcl flow/kittery_doa/extra_status.tcl \
+    flow/kittery_doa/eco.tcl flow/kittery_doa_r2/eco.tcl flow/lib/stage.tcl tools/layout.tcl scripts/gds_pins.py
+
+define change_stage
+$(BUILD)/$(1)_eco/change.stamp: FORCE
+	@$(STAMP) $$@ $(CHANGE_FILES)
+
+$(BUILD)/$(1)_eco/final.odb: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/change.stamp
+	rm -rf $(BUILD)/$(1)_eco/views && mkdir -p $(BUILD)/$(1)_eco/views
+	cp $(BUILD)/$(1)/views/*.lef $(BUILD)/$(1)/views/*.lib $(BUILD)/$(1)_eco/views/
+	BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1)_eco BASE_DIR=$(BUILD)/$(1) CHANGE=extra_status.tcl \
+	    $(LAYOUT) flow/lib/stage_change.tcl > $(BUILD)/$(1)_eco/change.log 2>&1
+	$$(call gds_script,scripts/gds_pins.py,$(BUILD)/$(1)_eco/final_streamed.gds,$(BUILD)/$(1)_eco/final.gds) \
+	    > $(BUILD)/$(1)_eco/gds_pins.log 2>&1
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call change_stage,$(revision))))
+
+eco-layout: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)_eco/final.odb)
+
 # Both revisions go to GDS, through their ECOs. At 7 threads each takes
 # about 7 to 10 minutes from a clean build, of which synthesis takes under
 # one. CI runs synthesis first and then both revisions side by side.
 layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 
 pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png \
-    runs/$(revision)_routed.png)
+    runs/$(revision)_routed.png runs/$(revision)_spares.png runs/$(revision)_spares.tsv)
 
 clock: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/clock.txt)
 
@@ -227,25 +271,51 @@ routed-checks: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 $(ROUTED_CHECKS): routed-checks-%:
 	$(SIGNOFF) signoff/$*.toml --only routing,slack --out $(ROUTED_CHECKS_DIR)/$* -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of the routed layouts with the release bars (about an hour
-# and 30 GB a revision: one at a time, outside CI), and the project's own
-# checks of the same layouts: layout and pin comparison, scan shift and
-# four-state on both final netlists, outline and utilization, clock report,
-# hand-off views and their check, equivalence of every netlist. Every step
-# runs though an earlier one fails, and make then fails. Under the release
-# bars a row of signoff/pending fails as well.
-SIGNOFF_RUNS := $(addprefix signoff-,$(REVISIONS))
-.PHONY: $(SIGNOFF_RUNS) netlist-checks-r2
+# Whole sign-off with the release bars (about an hour and 30 GB a layout:
+# one at a time, outside CI), and the project's own checks of the same
+# layouts. make signoff judges release 1.2, the layouts with the EXTRA
+# change; make signoff-base judges the bases with spares that the change
+# starts from. Every step runs though an earlier one fails, and make then
+# fails. Under the release bars a row of signoff/pending fails as well.
+# Sign-off runs with HOME set to an empty folder of its own: with HOME unset
+# the LVS extraction crashed after reading its start-up file.
+SIGNOFF_HOME := $(abspath $(BUILD))/signoff-home
+SIGNOFF_RUNS := $(addprefix signoff-,$(REVISIONS) $(REVISIONS:%=%_eco))
+.PHONY: signoff-base $(SIGNOFF_RUNS) netlist-checks-r2 check-eco netlist-checks-eco
 
-signoff: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
-	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 clock views equivalence
+signoff: eco-layout eco-design eco-synth
+	$(MAKE) -k $(addprefix signoff-,$(REVISIONS:%=%_eco)) check-eco netlist-checks-eco clock-eco views \
+	    equivalence-eco eco-function
+
+signoff-base: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
+	$(MAKE) -k $(addprefix signoff-,$(REVISIONS)) check scan-shift xcheck outline netlist-checks-r2 clock \
+	    views-base equivalence
 
 $(SIGNOFF_RUNS): signoff-%:
-	$(SIGNOFF) signoff/$*.toml --release --out $(BUILD)/signoff/$*
+	rm -rf $(SIGNOFF_HOME) && mkdir -p $(SIGNOFF_HOME)
+	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*.toml --release --out $(BUILD)/signoff/$*
 
 # Scan shift and four-state checks on revision 2's final netlist
 netlist-checks-r2:
 	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_r2/final.def CHECK_DIR=$(BUILD)/scancheck_r2 scan-shift xcheck-netlist
+
+# The layouts with the change: layout check, the pins of both against
+# revision 1's base, scan shift and four-state on both netlists, and the
+# clock report of the unchanged trees
+check-eco: eco-layout
+	BLOCK_DIR=flow/kittery_doa LAYOUT_DEF=$(BUILD)/kittery_doa_eco/final.def $(LAYOUT) scripts/check_layout.tcl
+	BLOCK_DIR=flow/kittery_doa_r2 LAYOUT_DEF=$(BUILD)/kittery_doa_r2_eco/final.def $(LAYOUT) scripts/check_layout.tcl
+	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/final.def $(BUILD)/kittery_doa_eco/final.def flow/kittery_doa/setup.tcl
+	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/final.def $(BUILD)/kittery_doa_r2_eco/final.def flow/kittery_doa_r2/setup.tcl
+
+netlist-checks-eco: eco-layout
+	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_eco/final.def CHECK_DIR=$(BUILD)/scancheck_eco scan-shift xcheck-netlist
+	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_r2_eco/final.def CHECK_DIR=$(BUILD)/scancheck_r2_eco scan-shift xcheck-netlist
+
+clock-eco: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)_eco/clock.txt)
+
+$(BUILD)/%_eco/clock.txt: $(BUILD)/%_eco/final.odb scripts/clock_report.tcl
+	BLOCK_DIR=flow/$* BUILD_DIR=$(BUILD)/$*_eco REPORT_STAGE=final $(LAYOUT) scripts/clock_report.tcl > $@ 2>&1
 
 FORCE:
 
@@ -257,15 +327,25 @@ include tests/tests.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include flow/views.mk
+include tests/eco.mk
 
 # Synthesis runs once, ahead of both revisions' layouts, which then run side
-# by side at THREADS each. The equivalence check picks the newest database
-# when make reads its files, so it runs in a make call of its own after the
-# flow.
-.PHONY: ci
-ci: model units function xcheck-rtl
-	$(MAKE) synth
+# by side at THREADS each, as do the changes of release 1.2 on them. The
+# equivalence check picks the newest database when make reads its files, so
+# it runs in a make call of its own after the flow.
+.PHONY: ci frozen-checks
+ci: model units function xcheck-rtl eco-function
+	$(MAKE) synth eco-synth eco-design
 	$(MAKE) -j2 layout
-	$(MAKE) -j2 reports
-	$(MAKE) check early scan-shift routed-checks
+	$(MAKE) -j2 eco-layout reports
+	$(MAKE) check early scan-shift routed-checks frozen-checks
 	$(MAKE) equivalence
+
+# The metal-only change of both revisions against its start, as sign-off's
+# frozen check judges it
+frozen-checks: eco-layout
+	mkdir -p $(SIGNOFF_HOME)
+	for revision in $(REVISIONS); do \
+	    HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$${revision}_eco.toml --only frozen --out $(BUILD)/signoff-ci/$${revision}_eco \
+	        || exit 1; \
+	done

@@ -3,8 +3,9 @@ Kittery-DOA design review
 ============================
 
 The plan was reviewed against the requirements before design work began,
-and a second time later. Findings R1 to R10 come from the first review and
-S1 to S3 from the second. Each gives the case that failed, its severity, the
+a second time later, and a third time for release 1.2 (spare cells and the
+metal-only EXTRA change). Findings R1 to R10 come from the first review, S1
+to S3 from the second and E1 to E4 from the third. Each gives the case that failed, its severity, the
 change made, and the test or run that shows it closed. The state column
 gives the result as of the commit named in the README, from the testbench's
 runs and the layout runs named there.
@@ -102,3 +103,27 @@ The findings and their state are listed in the following table.
      - A settings-valid bit is cleared by reset and such detections report SETTINGS. Settings with K outside 1 to 4 are dropped and counted.
      - Bench run framing
      - closed: passes
+   * - E1
+     - K = 1: detection A in set 0 has two minima below the threshold, B uses set 1, C uses set 0 with no valid candidate. A flag cleared at the set's first candidate is never cleared, so C reports no peaks with EXTRA. An error report between two computed ones reads the flag of the set under refinement.
+     - High
+     - Each flag is cleared where its set's search starts (angle 0, with its count) and the header bit is gated off on error reports.
+     - Bench run straddle of the patched copy: both cases, each report checked against the patched model
+     - closed: the copy's twelve runs pass (``make eco-function``), and fault extra_no_clear fails six of them
+   * - E2
+     - The mutant draw (30 and 20 over about 8,600 lines) reaches the ten new lines only a few percent of the time.
+     - Medium
+     - Each ECO configuration lists three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
+     - Faults check of both ECO configurations
+     - closed: PENDING_E2
+   * - E3
+     - Spare clusters fixed before placement change release 1.1's placement and routing, which revision 2 closed at +0.055 ns only after many trials.
+     - High
+     - The spares are a stage of their own on the routed layouts, in the free sites of decap and fill; the bases with spares are signed off at a commit of their own.
+     - Whole sign-off of both bases with spares; timing before and after in run record r16
+     - closed: PENDING_E3
+   * - E4
+     - The header bit is a constant 0 in the base, so the change needs a set-full compare, set and clear logic for two flags and the header gating (about 25 gates with xor2 and mux2), not eight gates in one cluster. The report port's stream registers are on trk_clk, and every spare flop was a clk sink.
+     - Medium
+     - The change is mapped onto cells first and the mix sized from it (floorplan chapter, section 9). Four trk_clk spare flops stand by the report port, and every spare flop is in the base's scan chains.
+     - Cell map in run record r16; scan shift test on the bases with spares
+     - closed: PENDING_E4

@@ -386,3 +386,106 @@ differ little. The global
 router's congestion report shows where routing crowds (``runs/``); in both
 revisions it is the band under ``u_sq_1``, ``u_cov_re`` and ``u_cov_im``,
 where the solver lies.
+
+9. Spare cells
+==============
+
+Release 1.2 keeps spare cells in the base layers, so that a late change of
+function can be made in metal alone. They are inserted by their own stage
+(``flow/lib/stage_spares.tcl``, settings in ``flow/kittery_doa/spares.tcl``)
+into the free sites of each revision's routed and signed-off layout, after
+the routed ECO and before the final database. Decap and fill make way for
+them and go back into the gaps afterwards; every other cell stays locked
+where it was, and only the new and changed nets are routed.
+
+9.1 Cell map of the EXTRA change
+--------------------------------
+
+The cluster mix was sized from the change of release 1.2 (status bit 4,
+EXTRA), mapped onto cells first. Synthesis merged the peak unit's set-full
+compare into its count logic, so no net carries it and the compare is built
+from the count and capacity registers. The header select is the latest of
+the header beat's inputs in the base (it arrives about 14 ns after the
+edge at the slow corner, against about 16.4 ns required), so it meets two
+nand2 stages alone. The map is the following.
+
+=================================== ==================================== =======
+Function                            Cells                                Count
+=================================== ==================================== =======
+Flags, one per candidate set        sdfrtp_1 on ``clk``, in their chains 2
+Set-full compare, each set          xor2 x 3, or2, nor2                  10
+Candidate's set                     mux2                                 1
+Valid candidate meets a full set    and2                                 1
+Flag update, each set               nor2 x 2, mux2                       6
+Flag of the reported set            mux2                                 1
+Error gate                          nand2 x 2, nor2                      3
+Header select into the data input   nand2 x 2, inv                       3
+Total                               two flops, 25 gates                  27
+=================================== ==================================== =======
+
+By kind the change needs six xor2, seven nor2, four mux2, four nand2, two
+or2, one and2 and one inv. A cluster holds two of each of sdfrtp_1, xor2,
+mux2, nor2 and nand2, one each of or2, and2, inv, a21oi, o21ai and buf_4,
+and a tie cell (17 cells), so the change takes four or five clusters by the
+peak unit and leaves most of their cells for the usual control fixes.
+
+9.2 Pitch
+---------
+
+An ECO path of the change runs from a register through up to eight spare
+gates to a flag or data register. At the slow corner the period leaves
+about 7.9 ns after clock-to-output, setup and uncertainty, of which eight
+drive-1 gates take about 3 ns, so the path may cross two or three clusters
+on wire. The slew limit binds first: a drive-1 nand2 or nor2 reaches 0.5 ns
+at about 60 fF, which is about 250 um of met2 or met3 with the pins. The
+clusters over the control units (parser, peak unit and report port) are
+therefore 220 um apart in x and 100 um in y, so that a gate's output to the
+next cluster stays within that reach. Elsewhere, where a fix is a gate or
+two near one place, the pitch is 480 x 160 um, and a longer hop takes the
+cluster's buf_4 (0.5 ns at about 300 fF).
+
+9.3 Placement and scan
+----------------------
+
+The script finds the areas by query: a cluster stands at each grid point
+that lies on a placement row with 30 um of row on either side, at the dense
+pitch inside the box of the control units' cells (their central 90% in x
+and y) and at the plain pitch elsewhere. The cells of a cluster are placed
+in three rows round the point and legalized into the nearest free sites.
+Every input is tied through the cluster's own tie cell (the flops' reset
+high, all else low); outputs are open.
+
+Spare flops are clock sinks of the base and stand in its scan chains. Each
+joins its chain ahead of a free-running register of its clock within
+120 um, on that register's leaf clock net, so that its scan hop sees no
+skew; its scan enable comes from the neighbouring net with the fastest
+edge. The hop lengthens the functional net that feeds the host's scan
+input, and the spare's load makes the leaf a little later, so a host
+qualifies only with 0.25 ns of setup slack on every path that its leaf
+launches, 0.1 ns of hold on those that it captures, a driver of drive 2 or
+more, no hold pad and no macro pin on that net, and 0.2 ns or less of slew
+at its scan input. A cluster with fewer than two such hosts within reach
+carries no spare flop; this holds for the clusters over the solver and the
+scan lanes, whose registers are almost all behind clock gates. Four
+``trk_clk`` spare flops join the tracker-clock run of their chain in the
+cluster nearest the report port's tracker-clock registers.
+
+The following table gives the result in both revisions. Run record r16
+gives the timing before and after.
+
+=============================== ================ ================
+Quantity                        Revision 1       Revision 2
+=============================== ================ ================
+Clusters                        43               40
+Clusters with spare flops       23               18
+Spare cells                     695              640
+Spare flops on ``clk``          46               36
+Spare flops on ``trk_clk``      4                4
+Share of the final cells        0.53%            0.48%
+Chain lengths                   2,654 to 2,666   2,652 to 2,665
+=============================== ================ ================
+
+The stage writes the cluster table (``runs/kittery_doa_spares.tsv`` and
+``runs/kittery_doa_r2_spares.tsv``, cluster, location, area and cells) and a
+picture of where the clusters sit (``runs/kittery_doa_spares.png``: red for
+a cluster with spare flops, blue for gates alone).

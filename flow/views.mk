@@ -5,15 +5,19 @@
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 
-.PHONY: views $(addprefix views-,$(REVISIONS))
-views: $(addprefix views-,$(REVISIONS))
+# The hand-off of release 1.2 is the layouts with the EXTRA change; the
+# bases' views stay buildable (views-base).
+.PHONY: views views-base $(addprefix views-,$(REVISIONS) $(REVISIONS:%=%_eco))
+views: $(addprefix views-,$(REVISIONS:%=%_eco))
+views-base: $(addprefix views-,$(REVISIONS))
 
-# One session of the view writer: revision, VIEW_* settings, log name
+# One session of the view writer: layout folder, VIEW_* settings, log name,
+# the revision whose settings apply
 view = mkdir -p $(BUILD)/$(1)/views/handoff; \
-    BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1) $(2) \
+    BLOCK_DIR=flow/$(4) BUILD_DIR=$(BUILD)/$(1) $(2) \
     $(LAYOUT) flow/lib/views.tcl > $(BUILD)/$(1)/handoff_$(3).log 2>&1
 
-# Views of one revision: $(1) is the revision
+# Views of one layout: $(1) is its folder, $(2) its revision
 define view_rules
 $(1)_views := $(BUILD)/$(1)/views/handoff/$(1)
 
@@ -26,23 +30,23 @@ $(BUILD)/$(1)/views/gds_pins.txt: $$($(1)_views).gds scripts/gds_pin_list.py
 	$$(call gds_script,scripts/gds_pin_list.py,$$<,$$@) > $(BUILD)/$(1)/handoff_gds_pins.log 2>&1
 
 $$($(1)_views).lef: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
-	$$(call view,$(1),VIEW_LEF=$$@,lef)
+	$$(call view,$(1),VIEW_LEF=$$@,lef,$(2))
 
 $$($(1)_views).v: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
-	$$(call view,$(1),VIEW_NETLIST=$$@,netlist)
+	$$(call view,$(1),VIEW_NETLIST=$$@,netlist,$(2))
 
 $$($(1)_views)_lvs.v: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
-	$$(call view,$(1),VIEW_LVS_NETLIST=$$@,lvs_netlist)
+	$$(call view,$(1),VIEW_LVS_NETLIST=$$@,lvs_netlist,$(2))
 
 $$($(1)_views)_pins.csv: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
-	$$(call view,$(1),VIEW_PINS=$$@,pins)
+	$$(call view,$(1),VIEW_PINS=$$@,pins,$(2))
 
 $$($(1)_views)_%.spef: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
-	$$(call view,$(1),VIEW_CORNER=$$* VIEW_SPEF=$$@,spef_$$*)
+	$$(call view,$(1),VIEW_CORNER=$$* VIEW_SPEF=$$@,spef_$$*,$(2))
 
 # Port delays of the written constraints refer to the slow corner's clock tree.
 $$($(1)_views)_%.sdc: $$($(1)_views)_ss_100C_1v60.spef $(wildcard constraints/*.sdc) flow/lib/views.tcl
-	$$(call view,$(1),VIEW_PARASITICS=$$< VIEW_CONSTRAINTS=constraints/kittery_doa_$$*.sdc VIEW_SDC=$$@,sdc_$$*)
+	$$(call view,$(1),VIEW_PARASITICS=$$< VIEW_CONSTRAINTS=constraints/kittery_doa_$$*.sdc VIEW_SDC=$$@,sdc_$$*,$(2))
 
 # The timing models are written without the input drivers, which would
 # otherwise count into every arc, those of the clock pins included.
@@ -50,7 +54,7 @@ $(BUILD)/$(1)/views/model_func.sdc: $$($(1)_views)_func.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 $$($(1)_views)_%.lib: $$($(1)_views)_%.spef $(BUILD)/$(1)/views/model_func.sdc flow/lib/views.tcl
-	$$(call view,$(1),VIEW_CORNER=$$* VIEW_PARASITICS=$$< VIEW_CONSTRAINTS=$$(word 2,$$^) VIEW_LIBERTY=$$@,liberty_$$*)
+	$$(call view,$(1),VIEW_CORNER=$$* VIEW_PARASITICS=$$< VIEW_CONSTRAINTS=$$(word 2,$$^) VIEW_LIBERTY=$$@,liberty_$$*,$(2))
 
 views-$(1): $$(addprefix $$($(1)_views),.gds .lef .v _lvs.v _pins.csv \
     $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) $(BUILD)/$(1)/views/gds_pins.txt
@@ -58,4 +62,5 @@ views-$(1): $$(addprefix $$($(1)_views),.gds .lef .v _lvs.v _pins.csv \
 	    $(BUILD)/$(1)/views/gds_pins.txt $(VIEW_CORNERS)
 endef
 
-$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision))))
+$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision),$(revision))))
+$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision)_eco,$(revision))))

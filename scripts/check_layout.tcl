@@ -75,11 +75,11 @@ if {![info exists strip_share]} {
 }
 
 # Utilization at placement, before the clock tree, within 5 points of the
-# revision's figure
+# revision's figure. Decap, which a final layout holds, counts as fill.
 set cells 0.0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller]} continue
+    if {[$master isBlock] || [$master isFiller] || [string match *__decap_* [$master getName]]} continue
     set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set rows 0.0
