@@ -52,11 +52,9 @@ EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco 
 eqcheck_database = $(lastword $(BUILD)/$(1)/6_detail_place.odb \
     $(wildcard $(foreach stage,$(EQCHECK_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 
-eqcheck_last_job = tools/eqcheck/$(if $(filter %/12_spares.odb %/final.odb,$(call eqcheck_database,$(1))),spares,step).yaml
-
 define eqcheck_layout
 $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_database,$(1)) \
-        $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/layout.yaml $(call eqcheck_last_job,$(1)) \
+        $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/layout.yaml tools/eqcheck/step.yaml \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/placed/in $$(@D)/last/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/6_detail_place.odb,$$(@D)/placed)
@@ -65,7 +63,7 @@ $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_databa
 	cp $$(@D)/placed/in/netlist.v $$(@D)/last/in/golden.v
 	$$(call eqcheck_reference,$$(@D)/placed,--remove-port scan_out)
 	$$(call eqcheck_run,$$(@D)/placed,tools/eqcheck/layout.yaml)
-	$$(call eqcheck_run,$$(@D)/last,$(call eqcheck_last_job,$(1)))
+	$$(call eqcheck_run,$$(@D)/last,tools/eqcheck/step.yaml)
 	touch $$@
 endef
 
@@ -73,17 +71,14 @@ $(foreach revision,$(EQCHECK_REVISIONS),$(eval $(call eqcheck_layout,$(revision)
 
 # Each routed stage's netlist against the placed one, register by register,
 # so that every netlist of the flow is proved and not only the last
-# The spare stage's netlist takes its own job, which lets the spare flops
-# stand unread.
 EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares
-eqcheck_job       = tools/eqcheck/$(if $(filter 12_spares,$(1)),spares,step).yaml
 define eqcheck_step
-$(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb $(call eqcheck_job,$(2)) \
+$(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb tools/eqcheck/step.yaml \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/$(2).odb,$$(@D))
 	cp $(EQCHECK_DIR)/$(1)/placed/in/netlist.v $$(@D)/in/golden.v
-	$$(call eqcheck_run,$$(@D),$(call eqcheck_job,$(2)))
+	$$(call eqcheck_run,$$(@D),tools/eqcheck/step.yaml)
 	touch $$@
 endef
 $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(eval $(call eqcheck_step,$(revision),$(step)))))

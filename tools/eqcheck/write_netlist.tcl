@@ -27,4 +27,52 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
+
+# and without the unused spare cells, whose inputs are all on their tie
+# nets: the checker pairs registers one to one, and a spare flop has no
+# partner. A spare flop's scan hop is joined again, so the chain is as it
+# was before the spares; in function mode it carries nothing.
+set block [ord::get_db_block]
+set unused {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_*_tie [$inst getName]]} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+        if {![string match spare_*_low [[$iterm getNet] getName]] && ![string match spare_*_high [[$iterm getNet] getName]]} {
+            set free 0
+        }
+    }
+    if {$free} {
+        lappend unused $inst
+    }
+}
+foreach inst $unused {
+    set data [$inst findITerm SCD]
+    if {$data ne "NULL"} {
+        set source [$data getNet]
+        foreach load [[[$inst findITerm Q] getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                $load disconnect
+                $load connect $source
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_tie [$inst getName]]} {
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+puts "write_netlist: [llength $unused] unused spare cells left out of the checked copy"
 write_verilog -remove_cells $physical $env(EQCHECK_CHECK_NETLIST)
