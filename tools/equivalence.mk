@@ -88,12 +88,15 @@ equivalence-steps: $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCH
 # Release 1.2: the netlists with the EXTRA change, against the patched RTL
 # ----------------------------------------------------------------------------
 # The patched copy's synthesized netlist against its RTL, and each layout
-# with the change against that RTL, guided by the patched synthesis stages.
+# with the change against that netlist, register by register. The layout's
+# copy keeps its scan outputs (test_mode holds them at 0, as the synthesized
+# netlist's ties do) and leaves out the lockup latches, which the
+# synthesized netlist lacks.
 ECO_EQ_SYNTH := $(BUILD)/eco/synth
 ECO_EQ_RTL    = $(sort $(wildcard $(BUILD)/eco/src/rtl/*.v))
 
 eqcheck_eco_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I $(BUILD)/eco/src/rtl \
-    --threads $(EQCHECK_THREADS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings \
+    --threads $(EQCHECK_THREADS) -o $(1)/in/ref.v --findings $(1)/in/ref.findings \
     $(ECO_EQ_RTL) > $(1)/ref.log 2>&1
 
 .PHONY: equivalence-eco
@@ -106,10 +109,11 @@ $(EQCHECK_DIR)/eco_synth/pass: $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/synth.yam
 	$(call eqcheck_eco_reference,$(@D))
 	$(call eqcheck_run,$(@D),tools/eqcheck/synth.yaml)
 
-$(EQCHECK_DIR)/%_eco/pass: $(BUILD)/%_eco/final.odb $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/eco.yaml \
+$(EQCHECK_DIR)/%_eco/pass: $(BUILD)/%_eco/final.odb $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/step.yaml \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
-	$(call eqcheck_netlist,$(BUILD)/$*_eco/final.odb,$(@D))
-	cp -r $(ECO_EQ_SYNTH)/stages $(@D)/in/stages
-	$(call eqcheck_eco_reference,$(@D),--remove-port scan_out)
-	$(call eqcheck_run,$(@D),tools/eqcheck/eco.yaml)
+	cp $(BUILD)/$*_eco/final.odb $(@D)/layout.odb && EQCHECK_NO_LOCKUPS=1 EQCHECK_DB=$(@D)/layout.odb \
+	    EQCHECK_NETLIST=$(@D)/in/netlist.v EQCHECK_CHECK_NETLIST=$(@D)/check.v \
+	    laypnr -exit tools/eqcheck/write_netlist.tcl > $(@D)/netlist.log 2>&1
+	cp $(ECO_EQ_SYNTH)/1_synth.v $(@D)/in/golden.v
+	$(call eqcheck_run,$(@D),tools/eqcheck/step.yaml)
