@@ -339,7 +339,7 @@ ci: model units function xcheck-rtl eco-function
 	$(MAKE) -j2 layout
 	$(MAKE) -j2 eco-layout reports
 	$(MAKE) check early scan-shift routed-checks frozen-checks
-	$(MAKE) equivalence
+	$(MAKE) equivalence equivalence-eco
 
 # The metal-only change of both revisions against its start, as sign-off's
 # frozen check judges it

@@ -18,6 +18,25 @@ kittery_doa,setup_slack_ns,0.108693
 kittery_doa,synth_cells,87292
 kittery_doa,timed_endpoints,103908
 kittery_doa,wire_length_um,6.58053e+06
+kittery_doa_eco,bench_detection_cycles,3072
+kittery_doa_eco,bench_lanes,1
+kittery_doa_eco,bench_latency_cycles,4307
+kittery_doa_eco,cell_area_um2,1.4858e+06
+kittery_doa_eco,core_area_um2,5.74214e+06
+kittery_doa_eco,die_area_um2,5.80776e+06
+kittery_doa_eco,die_aspect,4.00003
+kittery_doa_eco,excepted_endpoints,308
+kittery_doa_eco,exceptions,14
+kittery_doa_eco,hold_slack_ns,0.078346
+kittery_doa_eco,lane_cycles_per_detection,3072
+kittery_doa_eco,latency_over_scan_cycles,1235
+kittery_doa_eco,max_delays_ns,9.615
+kittery_doa_eco,period_ns,9.615
+kittery_doa_eco,power_mw,214.381
+kittery_doa_eco,setup_slack_ns,0.107592
+kittery_doa_eco,synth_cells,86894
+kittery_doa_eco,timed_endpoints,104016
+kittery_doa_eco,wire_length_um,6.6002e+06
 kittery_doa_r2,bench_detection_cycles,3072
 kittery_doa_r2,bench_lanes,1
 kittery_doa_r2,bench_latency_cycles,4307
@@ -36,3 +55,21 @@ kittery_doa_r2,setup_slack_ns,0.055191
 kittery_doa_r2,synth_cells,87292
 kittery_doa_r2,timed_endpoints,103912
 kittery_doa_r2,wire_length_um,7.25276e+06
+kittery_doa_r2_eco,bench_detection_cycles,3072
+kittery_doa_r2_eco,bench_lanes,1
+kittery_doa_r2_eco,bench_latency_cycles,4307
+kittery_doa_r2_eco,cell_area_um2,1.51921e+06
+kittery_doa_r2_eco,core_area_um2,5.48054e+06
+kittery_doa_r2_eco,die_area_um2,5.54556e+06
+kittery_doa_r2_eco,excepted_endpoints,308
+kittery_doa_r2_eco,exceptions,14
+kittery_doa_r2_eco,hold_slack_ns,0.026345
+kittery_doa_r2_eco,lane_cycles_per_detection,3072
+kittery_doa_r2_eco,latency_over_scan_cycles,1235
+kittery_doa_r2_eco,max_delays_ns,9.615
+kittery_doa_r2_eco,period_ns,9.615
+kittery_doa_r2_eco,power_mw,220.03
+kittery_doa_r2_eco,setup_slack_ns,0.055227
+kittery_doa_r2_eco,synth_cells,86894
+kittery_doa_r2_eco,timed_endpoints,104000
+kittery_doa_r2_eco,wire_length_um,7.29185e+06
