@@ -342,10 +342,13 @@ ci: model units function xcheck-rtl eco-function
 	$(MAKE) equivalence equivalence-eco
 
 # The metal-only change of both revisions against its start, as sign-off's
-# frozen check judges it
+# frozen check judges it, side by side
+FROZEN_CHECKS := $(addprefix frozen-check-,$(REVISIONS))
+.PHONY: $(FROZEN_CHECKS)
+
 frozen-checks: eco-layout
 	mkdir -p $(SIGNOFF_HOME)
-	for revision in $(REVISIONS); do \
-	    HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$${revision}_eco.toml --only frozen --out $(BUILD)/signoff-ci/$${revision}_eco \
-	        || exit 1; \
-	done
+	$(MAKE) -j2 $(FROZEN_CHECKS)
+
+$(FROZEN_CHECKS): frozen-check-%:
+	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*_eco.toml --only frozen --out $(BUILD)/signoff-ci/$*_eco
