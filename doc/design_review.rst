@@ -114,16 +114,16 @@ The findings and their state are listed in the following table.
      - Medium
      - Each ECO configuration lists three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
      - Faults check of both ECO configurations
-     - closed: PENDING_E2
+     - open: the faults check runs in the whole sign-off of each ECO configuration (run record r16, section 4)
    * - E3
      - Spare clusters fixed before placement change release 1.1's placement and routing, which revision 2 closed at +0.055 ns only after many trials.
      - High
      - The spares are a stage of their own on the routed layouts, in the free sites of decap and fill; the bases with spares are signed off at a commit of their own.
      - Whole sign-off of both bases with spares; timing before and after in run record r16
-     - closed: PENDING_E3
+     - closed: both bases with spares end SIGNOFF PASS in whole runs with the release bars (run record r16); setup +0.108 and +0.054 ns against +0.109 and +0.055 ns before the spares
    * - E4
      - The header bit is a constant 0 in the base, so the change needs a set-full compare, set and clear logic for two flags and the header gating (about 25 gates with xor2 and mux2), not eight gates in one cluster. The report port's stream registers are on trk_clk, and every spare flop was a clk sink.
      - Medium
      - The change is mapped onto cells first and the mix sized from it (floorplan chapter, section 9). Four trk_clk spare flops stand by the report port, and every spare flop is in the base's scan chains.
      - Cell map in run record r16; scan shift test on the bases with spares
-     - closed: PENDING_E4
+     - closed: the change takes 27 spares in five clusters (six in revision 2); the scan shift test passes through every chain of both bases with spares, with four trk_clk spares in chain 7's tracker-clock run

@@ -426,7 +426,7 @@ Total                               two flops, 25 gates                  27
 By kind the change needs six xor2, seven nor2, four mux2, four nand2, two
 or2, one and2 and one inv. A cluster holds two of each of sdfrtp_1, xor2,
 mux2, nor2 and nand2, one each of or2, and2, inv, a21oi, o21ai and buf_4,
-and a tie cell (17 cells), so the change takes four or five clusters by the
+and a tie cell (17 cells), so the change takes five or six clusters by the
 peak unit and leaves most of their cells for the usual control fixes.
 
 9.2 Pitch

@@ -8,18 +8,22 @@ subsystem (north). Revision 2 cedes a full-length strip off the north edge
 to the tracker's object-memory bank. Both carry the cell name
 ``kittery_doa``, so either can take the block's place in the chip.
 
-The figures on this page come from the views of commit ``d6cb410``
-(``make views`` in the release run of run record r15, section 5), unless a
-figure names another run. Both final layouts are the ones signed off in
-that run.
+Release 1.2 hands off the layouts that carry the EXTRA status change
+(section 9), made in metal alone on the bases with spare cells. Sections 1
+to 8 describe the bases, whose figures come from the views of commit
+``d6cb410`` (``make views`` in the release run of run record r15, section
+5) unless a figure names another run; the change leaves the outline, pins,
+grid, clock trees and timing arcs of the ports as they are.
 
 1. Views
 ========
 
-``make views`` writes the views of both revisions from their final routed
-databases into ``build/REVISION/views/handoff/`` and then checks them
-(section 1.3). ``make views-kittery_doa`` and ``make views-kittery_doa_r2``
-build one revision. The files are listed below, each named after its
+``make views`` writes the views of both revisions' layouts with the
+change from their final routed databases into
+``build/REVISION_eco/views/handoff/`` and then checks them (section 1.3).
+``make views-base`` writes those of the bases into
+``build/REVISION/views/handoff/``, and ``make views-kittery_doa_eco`` (or
+``_r2_eco``, ``views-kittery_doa``, ``views-kittery_doa_r2``) builds one. The files are listed below, each named after its
 revision.
 
 ======================== ===================================================
@@ -336,3 +340,39 @@ only by the block's logic.
 - The parasitics use the kit's RC rules for each corner, without the
   chip's wiring on met5, which adds coupling to the block's met4 wires.
 - The constraints' port delays refer to a register of this layout.
+
+9. Release 1.2: spare cells and the EXTRA change
+================================================
+
+Both revisions hold spare cells in their base layers (floorplan chapter,
+section 9): 43 clusters and 695 cells in revision 1, 40 and 640 in
+revision 2, with 50 and 40 spare flops in the scan chains (four of each on
+``trk_clk`` by the report port). The release 1.2 layouts carry status bit 4
+of the report header (EXTRA, interface specification) in 27 of those
+cells. The database that carries the change is each revision's
+``build/REVISION_eco/final.odb``, made from the base's final database by
+the change stage; the bases stay buildable and signed off.
+
+The following table lists what differs from the base, from sign-off's
+frozen check in run record r16.
+
+=============================== ================== ==================
+Item                            Revision 1         Revision 2
+=============================== ================== ==================
+Cells added, removed, moved     0, 0, 0            0, 0, 0
+Cells resized                   0                  0
+Masks changed                   met1 to met4, mcon, the same
+                                via, via2, via3
+Masks unchanged                 every base layer,  the same
+                                via4, met5
+Nets with moved pins            56                 56
+Nets routed again               89                 169
+Spare cells used                27 in 5 clusters   27 in 6 clusters
+Pins, outline, grid, clocks     unchanged          unchanged
+=============================== ================== ==================
+
+The spare cells used are two sdfrtp_1 (the flags, on ``clk``, staying in
+their scan chains), six xor2, seven nor2, four mux2, four nand2, two or2,
+one and2 and one inv. Their names are in the change stage's log.
+``make views`` writes and checks every view of the layouts with the change
+(section 1.3).

@@ -384,3 +384,32 @@ it saw 177 and 124 (56 and 68). It counted no read of a marked accumulator.
 The same monitor counted 39 such reads in the unit testbench when the inner
 products were made to continue the previous sum, which shows that it can
 fail.
+
+9. Release 1.2: the EXTRA change
+================================
+
+The released sources stay as they are. The change (status bit 4, EXTRA)
+stands as a patch that ``make eco-source`` applies to a copy of the project
+under ``build/eco/src``: the peak unit, the model, the vectors' generator,
+the peak unit's expectations, the bench's vector folder (``+cases=DIR``)
+and the interface table. The copy's vectors and expectations are written
+afresh from the patched model, and ``make eco-function`` runs the copy's
+model tests, the peak unit benches and all twelve runs of section 5, each
+report checked beat by beat against the patched model.
+
+The twelve runs are kept, and the new cases extend two of them. The
+straddle run gains twelve detections after its first 24: K = 4 with
+exactly four and with five minima below the threshold, the case of a set
+reused after a detection with no valid candidate (design review, E1), and
+an error report between two computed ones, once back to back and once with
+a wait, so that the set under refinement still holds its flag when the
+error header leaves. The reset run gains two detections before its first
+reset, so that reports with EXTRA set are received before a reset and
+after the last one. The generator fails if any of these cases is missing.
+Over all cases, reports that carry K peaks have EXTRA set 20 times and
+clear 3 times at K = 1, and set 57 times and clear twice at K = 4.
+
+The mutant draw seldom reaches the change's ten lines, so each ECO
+configuration lists three faults on the new logic (``eco/faults``): the
+flag stuck at 0, the other set's flag, and no clear at angle 0. Each must
+fail the copy's bench in the faults check of the whole sign-off run.

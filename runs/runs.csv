@@ -59,3 +59,7 @@ r15,kittery_doa,density 0.61 (87302 cells) present ECO (tE),sign-off slack only,
 r15,kittery_doa,density 0.61 (87302 cells) useful skew and last clock pass (tF),sign-off slack only,func and shift,0.011,,0.059,,,,,r15_revision2_clock_pass.rst
 r15,kittery_doa,density 0.60 (87302 cells) useful skew and last clock pass,sign-off release,func and shift,0.109,0.000,0.078,,,0,1480252,r15_revision2_clock_pass.rst
 r15,kittery_doa_r2,density 0.70 (87302 cells) last clock pass trial 23,sign-off release,func and shift,0.055,0.000,0.027,,,0,1514251,r15_revision2_clock_pass.rst
+r16,kittery_doa,spares s1 nearest ungated host (87292 cells),sign-off slack and electrical,func and shift,,,,,,,,r16_spares_and_extra.rst
+r16,kittery_doa,spares s3 hosts with room reach 120 um (87292 cells),sign-off slack and electrical,func and shift,0.107,0.000,0.078,,,,,r16_spares_and_extra.rst
+r16,kittery_doa,spares s4 released (87292 cells),sign-off release,func and shift,0.108,0.000,0.078,,,0,1485800,r16_spares_and_extra.rst
+r16,kittery_doa_r2,spares s4 released (87292 cells),sign-off release,func and shift,0.054,0.000,0.026,,,0,1519211,r16_spares_and_extra.rst

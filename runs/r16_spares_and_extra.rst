@@ -1,0 +1,166 @@
+=====================================================================
+r16: spare cells in both revisions and the metal-only EXTRA change
+=====================================================================
+
+r16 starts from commit ``cae3f5e`` (release 1.1, both revisions signed
+off). It adds spare clusters to both routed layouts as a stage of their
+own, signs off the bases with spares, and then makes the EXTRA status
+change (interface specification, header beat) in those spares as a
+metal-only stage on each revision's final database. Layout runs were made
+at 7 threads. "ECO reading" is the flow's own setup and hold at the slow
+corner on the kit's maximum RC rules, which read worse than sign-off;
+sign-off figures come from ``signoff run`` as each table says.
+
+1. Spare stage trials
+=====================
+
+The stage (floorplan chapter, section 9) puts a cluster on each grid point
+of the rows, legalizes its cells into the sites of decap and fill with
+every other cell locked, and puts the spare flops into the scan chains
+ahead of a free-running register, on that register's leaf clock net. Four
+trials on revision 1 decided the host rules; each was judged by
+``signoff run --only slack,electrical`` on its final DEF.
+
+===== ============================================== ============ ====================================
+Trial Host rule                                      ECO reading  Sign-off
+===== ============================================== ============ ====================================
+s1    nearest ungated register, any reach            -0.055 ns    slack passes; slew: 17 pins over
+                                                     (from +0.023)
+s2    leaf with 0.25 ns of launch room, 0.1 ns hold, +0.025 ns    slack passes; slew: 6 pins over
+      reach 170 um
+s3    also: no hold pad, no macro pin, 0.2 ns at the +0.024 ns    slack passes; slew: 5 pins over
+      scan input, driver of drive 2, reach 120 um                 (one scan enable net)
+s4    also: the nearest scan enable net whose edge   +0.024 ns    both pass, both revisions
+      is within 0.3 ns                                            (released)
+===== ============================================== ============ ====================================
+
+- s1: a spare on the leaf ``clkbuf_leaf_347_clk``, which launches
+  ``u_solver.lanes[1].result_mode[1]`` into the solver's row magnitude,
+  made the leaf 60 ps later (0.367 to 0.427 ns) and that path missed by
+  0.055 ns. The slew misses were the spares' scan hops on long functional
+  nets (``spare_18_sdfrtp_1_0/SCD`` 0.630 ns, with ``u_st_2``'s data input
+  on the same net at 0.656 ns) and a hop from a hold pad (0.559 ns).
+- s2 and s3: a drive-1 register took its net from 0.25 to 0.63 ns
+  (``spare_36``); a scan enable net chosen for the fastest edge among the
+  neighbours within 120 um reached 0.545 ns with the spare's pin. In
+  revision 2 the same rule left 14 scan enable pins up to 0.734 ns.
+- s4 leaves 20 clusters of revision 1 and 22 of revision 2 without spare
+  flops: those over the solver and the scan lanes, where almost every
+  register is behind a clock gate.
+
+The released stage gives the following figures (ECO reading).
+
+=========== ======================== ========================
+Revision    Before the spares        With the spares
+=========== ======================== ========================
+1           setup +0.023, hold 0.074 setup +0.024, hold 0.074
+2           setup -0.005, hold 0.024 setup -0.006, hold 0.024
+=========== ======================== ========================
+
+The longest scan hop to a host is 125 um in revision 1 and 118 um in
+revision 2. The scan shift test passes through every chain in both
+(chains of 2,654 to 2,666 and 2,652 to 2,665 flops; chain 7 carries 92
+``trk_clk`` flops, four of them spares, between its lockup latches).
+
+2. Change stage trials
+======================
+
+The change stage (``flow/lib/stage_change.tcl``, the change in
+``flow/kittery_doa/extra_status.tcl``) opens the base's final database,
+takes for each gate of the cell map the unused spare of its kind nearest
+the pins that it joins, rewires the pins, and routes only the nets whose
+pins changed. Trials on revision 1 (revision 2 where named):
+
+===== =============================================== ======================
+Trial Change                                          ECO reading, setup
+===== =============================================== ======================
+c1    taps on the registers' own outputs              -0.299 ns
+c2    taps where the buffer trees have room           -0.114 ns; rev. 2 -0.360
+c3    header select meets two nand2 (was four gates)  -0.434 ns
+c4    taps on the strongest driver of a critical tree +0.024 ns; rev. 2 -1.148
+c5    the tap search passes clkbuf and bufbuf cells   +0.023 ns; rev. 2 -0.008
+===== =============================================== ======================
+
+- c1: ``u_peak.u_search.candidate_set``, a drive-1 register, took the
+  change's six select inputs 200 to 400 um away, and its own path into the
+  candidate slots slowed by 0.8 ns.
+- c2 and c3: the header select arrives about 14 ns after the edge at the
+  slow corner; with four gates and two 200 um hops behind it, the path
+  into ``u_peak.rf_wr_data[4]`` missed. In c3 the status taps landed on the
+  and4 cells' own outputs, whose delay rose from 0.75 to 1.37 ns.
+- c4 and c5: in revision 2 the status bit's tree passes a clkbuf_8 that
+  the tap search did not follow, so the tap fell on the and4 output again.
+
+The released stage leaves the setup at the base's reading (table below).
+Sign-off (revision 1, ``--only ... slack ...`` with ``--record``) reads
++1.025 ns on the flags' inputs, +1.844 ns on ``u_peak.rf_wr_data[4]`` and
++1.117 ns of recovery on the flags' reset.
+
+=========== ======================== ========================
+Revision    Base with spares         With the change
+=========== ======================== ========================
+1           setup +0.024, hold 0.074 setup +0.023, hold 0.074
+2           setup -0.006, hold 0.024 setup -0.008, hold 0.024
+=========== ======================== ========================
+
+The change takes 27 spare cells in five clusters by the peak unit (six in
+revision 2) and moves pins on 56 nets. Sign-off's frozen check finds no cell added,
+removed, resized or moved, and base layers, ports, pins, pin order,
+outline and clock tree unchanged. It counts 89 nets rerouted in revision 1
+and 169 in revision 2: the detailed router moved wires of 33 and 113
+neighbouring nets (clock nets among them) to clear its spacing rules after
+the new routes (204 violations after its first pass in revision 2). The
+ECO configurations bound the count at 200; routing the change with every
+other wire held was not tried.
+
+3. Equivalence
+==============
+
+Sign-off's equiv and rtl checks pass on the layouts with spares and with
+the change. The project's equivalence checker pairs registers one to one,
+so the spare flops, which have no partner, first left the final netlist
+of revision 1 with spares inconclusive against the placed one ("a
+register's pin rests on a register that has no partner"); modes with free
+registers found no relation within their budget (20 minutes). The
+checker's copy now leaves out the unused spare cells and joins their scan
+hops again, and the final netlists are proved equal to the placed ones.
+For the change, each layout's copy (without lockup latches, each used
+spare flop named after the register that it implements) is proved equal
+to the patched synthesized netlist register by register, and that netlist
+to the patched RTL.
+
+4. Sign-off
+===========
+
+The bases with spares were signed off by ``make signoff-base`` in a clone
+of commit ``bcd588b``. Its build folder came from the same clone at
+``786e91e``, whose layout scripts are the same (the commit between them
+changes only the equivalence jobs in ``tools/``), so the layouts were not
+built again; the sign-off part took 1 hour 53 minutes, 55 minutes for each
+whole run. Both runs end SIGNOFF PASS (30 checks passed; frozen, rebuilt,
+levels and faults not applicable), and every project check passes: layout
+and pin comparison, scan shift and four-state on both final netlists,
+outline, clock report, both revisions' views, and the equivalence of every
+netlist, the spare stage's included.
+
+=========================== ================== ================== ================== ==================
+Figure                      Rev. 1, release    Rev. 1 with        Rev. 2, release    Rev. 2 with
+                            1.1 (r15)          spares             1.1 (r15)          spares
+=========================== ================== ================== ================== ==================
+Setup, worst (ns)           +0.109             +0.108             +0.055             +0.054
+Hold, worst (ns)            +0.078             +0.078             +0.027             +0.026
+Power, workload (mW)        214.0              214.4              219.7              220.0
+Static IR drop, worst rail  0.705%             0.707%             0.741%             0.743%
+Cells placed, final         131,063            131,759            132,676            133,318
+Clock slew at tt (ps)       under 150          130                under 150          144
+=========================== ================== ================== ================== ==================
+
+The worst paths stay where release 1.1 had them: in revision 1 setup
+``u_solver.lanes[1].u_lane.window[19]`` to ``u_plus_v_q[11]`` (+0.108 ns)
+and hold at ff inside lane 3's k2 registers (+0.078 ns); in revision 2
+setup ``u_scan.bank_delay[25]`` to lane 0's ``power_i_two[5]`` (+0.054
+ns), as in release 1.1. The excerpt
+beside this record (``r16_signoff_report.txt``) gives both runs' verdicts
+and worst paths.
+
+The whole sign-off of the layouts with the change follows in this section.
