@@ -48,6 +48,12 @@ s4    also: the nearest scan enable net whose edge   +0.024 ns    both pass, bot
   flops: those over the solver and the scan lanes, where almost every
   register is behind a clock gate.
 
+Before the host rules were settled, ``signoff run --only
+structure,equiv,crossings`` on revision 1 with the s1 spares decided the
+scheme: structure, equiv and crossings pass with the base configuration as
+it stands (the spares' tied inputs, open outputs and extra scan flops need
+no ``[[allow]]`` or ``[[inserted]]`` entry), so none was added.
+
 The released stage gives the following figures (ECO reading).
 
 =========== ======================== ========================
