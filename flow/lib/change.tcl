@@ -226,9 +226,11 @@ proc apply_change {gates flops near} {
         }
         dict set taken $inst 1
         dict set cell $name $inst
+        # The database escapes the brackets of a register's name, as the
+        # netlist writers need; an unescaped one reads as a bus bit there.
         set net [pin_net $inst Q]
-        $net rename $name
-        lappend changed $name
+        $net rename [string map {[ \\[ ] \\]} $name]
+        lappend changed [$net getName]
         dict set output $name $net
         puts [format "change: %s is %s at (%.1f, %.1f)" $name [$inst getName] {*}[place_of $inst]]
     }
