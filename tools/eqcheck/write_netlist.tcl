@@ -87,7 +87,7 @@ if {[info exists env(EQCHECK_NO_LOCKUPS)]} {
 }
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
-        set name [[[$inst findITerm Q] getNet] getName]
+        set name [string map {\\ ""} [[[$inst findITerm Q] getNet] getName]]
         $inst rename [string map {[ \\[ ] \\]} $name]\$_DFF_PP0_
         puts "write_netlist: [$inst getName] is a used spare flop"
     }
