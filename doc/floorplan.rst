@@ -444,6 +444,12 @@ next cluster stays within that reach. Elsewhere, where a fix is a gate or
 two near one place, the pitch is 480 x 160 um, and a longer hop takes the
 cluster's buf_4 (0.5 ns at about 300 fF).
 
+The reach assumed above is wrong. Sign-off of the EXTRA change reads
+1.52 ns on a drive-1 nor2 at 52 fF, so such a gate meets the limit only up
+to about 17 fF, some 50 um of wire (run record r16, section 4). Between
+clusters 100 to 220 um apart only the buf_4 can drive, and the clusters
+are built into the signed-off base layers as they are.
+
 9.3 Placement and scan
 ----------------------
 

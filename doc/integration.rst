@@ -9,7 +9,10 @@ to the tracker's object-memory bank. Both carry the cell name
 ``kittery_doa``, so either can take the block's place in the chip.
 
 Release 1.2 hands off the layouts that carry the EXTRA status change
-(section 9), made in metal alone on the bases with spare cells. Sections 1
+(section 9), made in metal alone on the bases with spare cells. Those
+layouts are not signed off: 50 and 49 pins of the change's spare gates
+break the 0.5 ns slew limit at the slow corner (run record r16, section 4),
+while the bases with spares are. Sections 1
 to 8 describe the bases, whose figures come from the views of commit
 ``d6cb410`` (``make views`` in the release run of run record r15, section
 5) unless a figure names another run; the change leaves the outline, pins,
@@ -361,8 +364,8 @@ Item                            Revision 1         Revision 2
 =============================== ================== ==================
 Cells added, removed, moved     0, 0, 0            0, 0, 0
 Cells resized                   0                  0
-Masks changed                   met1 to met4, mcon, the same
-                                via, via2, via3
+Masks changed                   met1 to met4 and   the same
+                                mcon to via3
 Masks unchanged                 every base layer,  the same
                                 via4, met5
 Nets with moved pins            56                 56

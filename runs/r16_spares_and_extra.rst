@@ -21,18 +21,18 @@ ahead of a free-running register, on that register's leaf clock net. Four
 trials on revision 1 decided the host rules; each was judged by
 ``signoff run --only slack,electrical`` on its final DEF.
 
-===== ============================================== ============ ====================================
-Trial Host rule                                      ECO reading  Sign-off
-===== ============================================== ============ ====================================
-s1    nearest ungated register, any reach            -0.055 ns    slack passes; slew: 17 pins over
+===== ============================================== ============== ====================================
+Trial Host rule                                      ECO reading    Sign-off
+===== ============================================== ============== ====================================
+s1    nearest ungated register, any reach            -0.055 ns      slack passes; slew: 17 pins over
                                                      (from +0.023)
-s2    leaf with 0.25 ns of launch room, 0.1 ns hold, +0.025 ns    slack passes; slew: 6 pins over
+s2    leaf with 0.25 ns of launch room, 0.1 ns hold, +0.025 ns      slack passes; slew: 6 pins over
       reach 170 um
-s3    also: no hold pad, no macro pin, 0.2 ns at the +0.024 ns    slack passes; slew: 5 pins over
-      scan input, driver of drive 2, reach 120 um                 (one scan enable net)
-s4    also: the nearest scan enable net whose edge   +0.024 ns    both pass, both revisions
-      is within 0.3 ns                                            (released)
-===== ============================================== ============ ====================================
+s3    also: no hold pad, no macro pin, 0.2 ns at the +0.024 ns      slack passes; slew: 5 pins over
+      scan input, driver of drive 2, reach 120 um                   (one scan enable net)
+s4    also: the nearest scan enable net whose edge   +0.024 ns      both pass, both revisions
+      is within 0.3 ns                                              (released)
+===== ============================================== ============== ====================================
 
 - s1: a spare on the leaf ``clkbuf_leaf_347_clk``, which launches
   ``u_solver.lanes[1].result_mode[1]`` into the solver's row magnitude,
@@ -169,4 +169,76 @@ ns), as in release 1.1. The excerpt
 beside this record (``r16_signoff_report.txt``) gives both runs' verdicts
 and worst paths.
 
-The whole sign-off of the layouts with the change follows in this section.
+The layouts with the change were run by ``make signoff`` in a clean clone
+of commit ``f8aeea5`` (bases, changes and the patched copy built from
+scratch in 16 minutes). Revision 1's whole run ends SIGNOFF FAIL on one
+check, electrical; the 31 others pass, frozen, goals and faults among
+them:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed, 393 s
+         fail slew/func/ss_100C_1v60: 50 pins over; worst spare_07_mux2_1_0/A1
+              1.523 ns (at most 0.5), spare_06_nor2_1_0/Y 1.523 ns
+         fail capacitance/func/ss_100C_1v60: 2 pins over; worst
+              spare_06_nor2_1_0/Y 52.47 fF (at most 50.36)
+   PASS  frozen        8 of 8 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  faults        3 of 3 items passed
+   figures: ... setup_slack_ns=0.10759 hold_slack_ns=0.078346 ...
+            cells_added=0 cells_removed=0 cells_moved=0 nets_rerouted=89
+
+The run of revision 2 was stopped, since its change has the same form;
+``signoff run --only slack,electrical`` on it gives the figures in the
+table below. The change stage repaired nothing and checked setup alone:
+its own report of the limits (the last lines of its log) showed the same
+pins over. The cause is the map, not the router. A drive-1 nor2 or mux2
+reaches 0.5 ns at the slow corner at about 17 fF, some 50 um of wire, not
+the 60 fF (250 um) that the floorplan chapter's pitch assumed, and the map
+puts nets between clusters 100 to 220 um apart on such gates, and taps
+weak registers (``candidate_first``, the capacity bits) from several
+clusters.
+
+A second map, tried on both revisions at the change stage alone and not
+committed, keeps each set's compare, update and flag in one cluster with
+spare flops (the third xor from an inverter and a mux2, the nor from an
+a21oi), sends each flag to the header logic through its cluster's buf_4,
+and puts the header logic in the cluster nearest the data register. It
+left 20 pins over in revision 1 (the flags' own outputs at up to 0.60 ns,
+``candidate_first`` at 0.69 ns) and about 20 in revision 2 (a capacity
+tap at 0.94 ns, the old data input's a22o at 0.68 ns, the peak reset net
+at 0.52 ns), by the stage's own extraction. Closing them needs buf_4
+copies of the weak taps near their registers, which the clusters by the
+peak unit cannot supply (one buf_4 each). The metal-only change is
+therefore not signed off; the items stand in the pending list.
+
+=========================== ================== ================== ================== ==================
+Figure                      Rev. 1 with        Rev. 1 with the    Rev. 2 with        Rev. 2 with the
+                            spares             change             spares             change
+=========================== ================== ================== ================== ==================
+Verdict                     SIGNOFF PASS       SIGNOFF FAIL,      SIGNOFF PASS       electrical fails
+                                               electrical                            (--only run)
+Setup, worst (ns)           +0.108             +0.108             +0.054             +0.055
+Hold, worst (ns)            +0.078             +0.078             +0.026             +0.026
+Slew, pins over 0.5 ns, ss  0                  50                 0                  49
+Power, workload (mW)        214.4              214.4              220.0              220.0 (record run)
+Cells added, moved          n/a                0, 0               n/a                0, 0 (frozen)     
+Nets rerouted               n/a                89                 n/a                169 (frozen)      
+=========================== ================== ================== ================== ==================
+
+The project checks, first run in the working tree on those layouts, found
+the change's netlist cut two scan chains: the flag
+nets had been renamed without the database's escaped brackets, and the
+netlist writers read them as bus bits, so the scan shift test of revision
+1's change traced chains 5 and 7 as 919 and 1,770 flops. Commit
+``468677b`` escapes them. On the layouts with that fix (working tree at
+``e9b1c21``), ``make check-eco netlist-checks-eco clock-eco views
+equivalence-eco eco-function frozen-checks`` passed in 17 minutes: layout
+checks of both, pins of both against revision 1's base (revision 2: 67
+north pins 54.40 um south, 57 in place), scan shift through all eight
+chains of both, four-state after reset on both netlists, the clock
+reports (revision 1's tree 7.699 to 8.152 ns at ss, as in the base), the
+views of both and their check, the equivalence of both netlists with the
+patched synthesized netlist and of that with the patched RTL, the patched
+copy's twelve bench runs, and the frozen check of both. The whole
+sign-off of the layouts with the fix was not run.

@@ -2,7 +2,7 @@ name,figure,value
 kittery_doa,bench_detection_cycles,3072
 kittery_doa,bench_lanes,1
 kittery_doa,bench_latency_cycles,4307
-kittery_doa,cell_area_um2,1.47949e+06
+kittery_doa,cell_area_um2,1.4858e+06
 kittery_doa,core_area_um2,5.74214e+06
 kittery_doa,die_area_um2,5.80776e+06
 kittery_doa,die_aspect,4.00003
@@ -13,11 +13,11 @@ kittery_doa,lane_cycles_per_detection,3072
 kittery_doa,latency_over_scan_cycles,1235
 kittery_doa,max_delays_ns,9.615
 kittery_doa,period_ns,9.615
-kittery_doa,power_mw,213.597
-kittery_doa,setup_slack_ns,0.108693
+kittery_doa,power_mw,214.379
+kittery_doa,setup_slack_ns,0.107592
 kittery_doa,synth_cells,87292
-kittery_doa,timed_endpoints,103908
-kittery_doa,wire_length_um,6.58053e+06
+kittery_doa,timed_endpoints,104008
+kittery_doa,wire_length_um,6.59527e+06
 kittery_doa_eco,bench_detection_cycles,3072
 kittery_doa_eco,bench_lanes,1
 kittery_doa_eco,bench_latency_cycles,4307
@@ -40,21 +40,21 @@ kittery_doa_eco,wire_length_um,6.6002e+06
 kittery_doa_r2,bench_detection_cycles,3072
 kittery_doa_r2,bench_lanes,1
 kittery_doa_r2,bench_latency_cycles,4307
-kittery_doa_r2,cell_area_um2,1.50927e+06
+kittery_doa_r2,cell_area_um2,1.51921e+06
 kittery_doa_r2,core_area_um2,5.48054e+06
 kittery_doa_r2,die_area_um2,5.54556e+06
 kittery_doa_r2,excepted_endpoints,308
 kittery_doa_r2,exceptions,14
-kittery_doa_r2,hold_slack_ns,0.02654
+kittery_doa_r2,hold_slack_ns,0.026345
 kittery_doa_r2,lane_cycles_per_detection,3072
 kittery_doa_r2,latency_over_scan_cycles,1235
 kittery_doa_r2,max_delays_ns,9.615
 kittery_doa_r2,period_ns,9.615
-kittery_doa_r2,power_mw,216.192
-kittery_doa_r2,setup_slack_ns,0.055191
+kittery_doa_r2,power_mw,220.028
+kittery_doa_r2,setup_slack_ns,0.054294
 kittery_doa_r2,synth_cells,87292
-kittery_doa_r2,timed_endpoints,103912
-kittery_doa_r2,wire_length_um,7.25276e+06
+kittery_doa_r2,timed_endpoints,103992
+kittery_doa_r2,wire_length_um,7.28682e+06
 kittery_doa_r2_eco,bench_detection_cycles,3072
 kittery_doa_r2_eco,bench_lanes,1
 kittery_doa_r2_eco,bench_latency_cycles,4307
