@@ -33,15 +33,15 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change moves pins on 56 nets (run record r16): its 25 gate outputs and
-# the two flags' outputs, 22 base nets that it taps (six count and six
-# capacity registers, the candidate's valid, first and set, the set under
-# refinement, the reset, three status bits, the header select and the old
-# data input), and the tie nets of the spares that it takes. The detailed
-# router also moves wires of nets beside the new ones to clear its spacing
-# rules, as its rip-up treats every routed wire as movable: 33 more nets in
-# revision 1 and 113 in revision 2. The bound holds the change to the 56
-# nets and about two and a half times as many moved beside them.
+# The change moves pins on 69 nets (change stage's log, run record r16,
+# section 5): the outputs of its 37 gates and two flags, the base nets that
+# it taps (counts, the candidate's capacity, valid, first and set, the set
+# under refinement in both polarities, the reset, three status bits, the
+# header select and the old data input's a22o inputs), the old data input,
+# and the tie nets of the spares that it takes. The detailed router also
+# moves wires of nets beside the new ones to clear its spacing rules, as
+# its rip-up treats every routed wire as movable: 85 more in this
+# revision's run, 154 in all. The bound leaves about 30% over that count.
 [[goal]]
 figure = "nets_rerouted"
 max = 200

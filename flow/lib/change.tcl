@@ -90,19 +90,46 @@ proc driver_slack {iterm} {
     return [get_property [get_pins $name] slack_max]
 }
 
-# Where to tap a signal: the nets of its buffer tree that carry it
-# uninverted, and of those with room (slack over the floor given at their
-# driver) the one nearest the point. A register's own output is often weak
-# and critical, and a long tap there slows every path that it starts.
-proc tap_point {net point floor} {
+# Where to tap a signal: the nets of its buffer tree that carry it with a
+# parity allowed (0 uninverted, 1 inverted). Of those with room (slack over
+# the floor given, and a slew at the slow corner under branch_slew at their
+# driver) it takes the one whose driver reaches the point best: distance
+# from the net's nearest pin (where the new branch leaves the net) over
+# drive strength, since a drive-1 output at 0.2 ns meets the 0.5 ns limit
+# on about branch_reach um of added wire, a stronger one on proportionally
+# more, and one with less room under the limit on less. A register's own
+# output is often weak and critical, and a long tap there slows every path
+# that it starts. tap_point gives the net; tap_either gives the net, its
+# parity and its reach ratio (1.0 at the reach).
+set branch_slew 0.30
+set branch_reach 70.0
+set branch_limit 0.5
+proc drive_strength {inst} {
+    if {![regexp {_([0-9]+)$} [[$inst getMaster] getName] -> strength]} {
+        return 1
+    }
+    return [expr {max($strength, 1)}]
+}
+proc driver_slew {iterm} {
+    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property [get_pins $name] slew_max]
+}
+# The nets of a signal's buffer tree with the parities allowed, each with
+# its driver's slack, slew, drive strength and place; kept for each net
+proc tap_candidates {net parities} {
+    set key [list [$net getName] $parities]
+    if {[info exists ::tap_cache($key)]} {
+        return $::tap_cache($key)
+    }
     set found {}
     set queue [list [list $net 0]]
     while {[llength $queue]} {
         lassign [lindex $queue 0] net parity
         set queue [lrange $queue 1 end]
-        if {!$parity} {
+        if {$parity in $parities} {
             set driver [$net getFirstOutput]
-            lappend found [list $net [driver_slack $driver] [net_place $net]]
+            lappend found [list $net [driver_slack $driver] [driver_slew $driver] \
+                [drive_strength [$driver getInst]] [lmap iterm [$net getITerms] { place_of [$iterm getInst] }] $parity]
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -115,33 +142,42 @@ proc tap_point {net point floor} {
             }
         }
     }
-    set best ""
-    set choice ""
-    foreach item $found {
-        lassign $item candidate slack place
-        if {$slack < $floor} continue
-        set distance [expr {abs([lindex $place 0] - [lindex $point 0]) + abs([lindex $place 1] - [lindex $point 1])}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set choice $candidate
-        }
-    }
-    # With no room anywhere, the strongest driver among those with the most
-    # slack: a weak cell's output is the worst place for a long tap
-    if {$choice eq ""} {
-        set most [lindex [lsort -real -decreasing -index 1 $found] 0 1]
-        set strongest -1
-        foreach item $found {
-            lassign $item candidate slack place
-            if {$slack < $most - 0.05} continue
-            regexp {_([0-9]+)$} [[[[$candidate getFirstOutput] getInst] getMaster] getName] -> strength
-            if {$strength > $strongest} {
-                set strongest $strength
-                set choice $candidate
+    set ::tap_cache($key) $found
+    return $found
+}
+
+proc tap_either {net point floor {parities {0 1}}} {
+    set scored {}
+    foreach item [tap_candidates $net $parities] {
+        lassign $item candidate slack slew strength places parity
+        set distance ""
+        foreach place $places {
+            set here [expr {abs([lindex $place 0] - [lindex $point 0]) + abs([lindex $place 1] - [lindex $point 1])}]
+            if {$distance eq "" || $here < $distance} {
+                set distance $here
             }
         }
+        set room [expr {max(0.1, ($::branch_limit - $slew) / ($::branch_limit - 0.2))}]
+        lappend scored [list $candidate $slack $slew [expr {$distance / ($::branch_reach * $strength * $room)}] $parity]
     }
-    return $choice
+    foreach item [lsort -real -index 3 $scored] {
+        lassign $item candidate slack slew ratio parity
+        if {$slack >= $floor && $slew <= $::branch_slew} {
+            return [list $candidate $parity $ratio]
+        }
+    }
+    # With no room anywhere, the best reach among those with the most slack
+    set most [lindex [lsort -real -decreasing -index 1 $scored] 0 1]
+    foreach item [lsort -real -index 3 $scored] {
+        lassign $item candidate slack slew ratio parity
+        if {$slack >= $most - 0.05} {
+            return [list $candidate $parity $ratio]
+        }
+    }
+}
+
+proc tap_point {net point floor} {
+    return [lindex [tap_either $net $point $floor {0}] 0]
 }
 
 proc centre {points} {
@@ -201,14 +237,48 @@ proc nearest {insts point} {
     return $choice
 }
 
+# Spare clusters by their tie cells: name and place
+proc spare_clusters {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match spare_*_tie [$inst getName]]} {
+            lappend found [list [string range [$inst getName] 0 end-4] [place_of $inst]]
+        }
+    }
+    return $found
+}
+
+# Spares of one cluster, when the change names one for the cell
+proc in_cluster {insts clusters name} {
+    if {![dict exists $clusters $name]} {
+        return $insts
+    }
+    set prefix [dict get $clusters $name]_
+    return [lmap inst $insts { expr {[string match $prefix* [$inst getName]] ? $inst : [continue]} }]
+}
+
+# Length of a spare flop's scan hop: the farthest load of its output
+proc hop_length {inst} {
+    lassign [place_of $inst] x y
+    set longest 0.0
+    foreach iterm [[pin_net $inst Q] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [place_of [$iterm getInst]] lx ly
+        set longest [expr {max($longest, abs($lx - $x) + abs($ly - $y))}]
+    }
+    return $longest
+}
+
 # Make the change. gates: name master {pin input ...} output, where an
 # input is a net or gate:NAME, and output is a net to drive (a load pin
 # given as INST/PIN is moved onto the gate's output) or "" for a new net.
 # Flops: name master {pin input ...} clock_root; they keep their clock,
 # scan data and scan enable, their output net takes the name given, and they
-# are taken nearest the drivers of the nets in near. Returns the nets whose
-# pins changed.
-proc apply_change {gates flops near} {
+# are taken nearest the drivers of the nets in near. clusters may name a
+# cluster for a gate or flop; its spare then comes from that cluster, and a
+# flop there is the one with the shortest scan hop, whose output has the
+# most room for the change's loads. Returns the nets whose pins changed.
+proc apply_change {gates flops near {clusters {}}} {
     set changed {}
     set cell [dict create]
     set output [dict create]
@@ -217,10 +287,14 @@ proc apply_change {gates flops near} {
     # Flops first: the spare flops of the main clock nearest their inputs
     set points [lmap net $near { net_place $net }]
     foreach {name master inputs root} $flops {
-        set spares [lmap inst [unused_spares $master] {
+        set spares [lmap inst [in_cluster [unused_spares $master] $clusters $name] {
             expr {[clock_root [$inst findITerm CLK]] eq $root && ![dict exists $taken $inst] ? $inst : [continue]}
         }]
-        set inst [nearest $spares [centre $points]]
+        if {[dict exists $clusters $name]} {
+            set inst [lindex [lsort -real -index 1 [lmap spare $spares { list $spare [hop_length $spare] }]] 0 0]
+        } else {
+            set inst [nearest $spares [centre $points]]
+        }
         if {$inst eq ""} {
             error "change: no unused $master on $root left for $name"
         }
@@ -252,7 +326,7 @@ proc apply_change {gates flops near} {
         if {$load ne ""} {
             lappend points [place_of [lindex $load 0]]
         }
-        set spares [lmap inst [unused_spares $master] {
+        set spares [lmap inst [in_cluster [unused_spares $master] $clusters $name] {
             expr {[dict exists $taken $inst] ? [continue] : $inst}
         }]
         set inst [nearest $spares [centre $points]]
@@ -295,7 +369,7 @@ proc apply_change {gates flops near} {
             }
             set own [dict get $cell $name]
             dict unset taken $own
-            set spares [lmap inst [unused_spares $master] {
+            set spares [lmap inst [in_cluster [unused_spares $master] $clusters $name] {
                 expr {[dict exists $taken $inst] ? [continue] : $inst}
             }]
             set inst [nearest $spares [centre $points]]

@@ -18,7 +18,7 @@ report_placed_timing base
 
 global_route -start_incremental
 source [block_file $env(CHANGE)]
-set nets [apply_change $gates $flops [list $candidate_valid $candidate_first $candidate_set]]
+set nets [apply_change $gates $flops [list $candidate_valid $candidate_first $candidate_set] $clusters]
 puts "change: [llength $nets] nets with changed pins: $nets"
 route_changed $nets
 
