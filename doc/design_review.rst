@@ -126,4 +126,4 @@ The findings and their state are listed in the following table.
      - Medium
      - The change is mapped onto cells first and the mix sized from it (floorplan chapter, section 9). Four trk_clk spare flops stand by the report port, and every spare flop is in the base's scan chains.
      - Cell map in run record r16; scan shift test on the bases with spares
-     - closed: the change takes 27 spares in five clusters (six in revision 2); the scan shift test passes through every chain of both bases with spares, with four trk_clk spares in chain 7's tracker-clock run
+     - closed: the change as built takes 41 spares in revision 1 and 39 in revision 2, in five clusters each (run record r16, section 5); the scan shift test passes through every chain of both bases with spares, with four trk_clk spares in chain 7's tracker-clock run

@@ -351,13 +351,13 @@ Both revisions hold spare cells in their base layers (floorplan chapter,
 section 9): 43 clusters and 695 cells in revision 1, 40 and 640 in
 revision 2, with 50 and 40 spare flops in the scan chains (four of each on
 ``trk_clk`` by the report port). The release 1.2 layouts carry status bit 4
-of the report header (EXTRA, interface specification) in 27 of those
-cells. The database that carries the change is each revision's
+of the report header (EXTRA, interface specification) in 41 of those
+cells in revision 1 and 39 in revision 2. The database that carries the change is each revision's
 ``build/REVISION_eco/final.odb``, made from the base's final database by
 the change stage; the bases stay buildable and signed off.
 
 The following table lists what differs from the base, from sign-off's
-frozen check in run record r16.
+frozen check and the change stage's log (run record r16, section 5).
 
 =============================== ================== ==================
 Item                            Revision 1         Revision 2
@@ -368,14 +368,15 @@ Masks changed                   met1 to met4 and   the same
                                 mcon to via3
 Masks unchanged                 every base layer,  the same
                                 via4, met5
-Nets with moved pins            56                 56
-Nets routed again               89                 169
-Spare cells used                27 in 5 clusters   27 in 6 clusters
+Nets with moved pins            71                 69
+Nets routed again               93                 154
+Spare cells used                41 in 5 clusters   39 in 5 clusters
 Pins, outline, grid, clocks     unchanged          unchanged
 =============================== ================== ==================
 
 The spare cells used are two sdfrtp_1 (the flags, on ``clk``, staying in
-their scan chains), six xor2, seven nor2, four mux2, four nand2, two or2,
-one and2 and one inv. Their names are in the change stage's log.
+their scan chains), five buf_4, six nand2, five nor2, four mux2, four and2,
+three or2, three inv, one o21ai, and six xor2 and two a21oi in revision 1
+(five and one in revision 2). Their names are in the change stage's log.
 ``make views`` writes and checks every view of the layouts with the change
 (section 1.3).

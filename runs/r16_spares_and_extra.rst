@@ -242,3 +242,74 @@ views of both and their check, the equivalence of both netlists with the
 patched synthesized netlist and of that with the patched RTL, the patched
 copy's twelve bench runs, and the frozen check of both. The whole
 sign-off of the layouts with the fix was not run.
+
+5. The map as built
+===================
+
+The first map failed on slew alone, so the change was mapped again on the
+same bases (their scripts stay as at ``bcd588b``). Each trial below is the
+change stage alone (about 30 s a revision at 7 threads), judged by its own
+report of the limits at the slow corner on the kit's maximum RC rules.
+Sign-off's electrical check, run on the first layouts of trial d, read
+revision 2's worst pin at 0.519 ns where the stage read 0.55 ns, and none
+of revision 1's pins that the stage read at 0.50 ns over the limit. Pins
+over 0.5 ns, by the stage, and the worst:
+
+===== ====================================================== ========== ==========
+Trial Map                                                    Rev. 1     Rev. 2
+===== ====================================================== ========== ==========
+a     four clusters chosen one by one by distance: one for   9 (first   30 (a
+      each set (compare, flag, update), status, data; only   angle,     clkbuf_1
+      base nets and buf_4 outputs cross clusters             0.70 ns)   tap, 0.92)
+b     taps chosen by reach (distance from the net's nearest  9 (0.66)   15 (0.55)
+      pin over drive strength), the old data input's a22o
+      rebuilt from its inputs where it cannot reach
+c     five clusters: both flags in one, each compare sends   9 (0.54)   15 (0.55)
+      its result by buf_4; the candidate's capacity taken
+      from the three nets that synthesis kept
+d     the driver's slew room in the reach; the five          9 (0.54)   7 (0.53)
+      clusters chosen together, the worst share first
+e     taps at 0.7 of their reach or more enter through one   0          0
+      relay at the cluster's nearest edge
+===== ====================================================== ========== ==========
+
+Trials b to d ran with the reach constant shadowed by the clock pass's
+``tap_reach`` of 120 um (``flow/kittery_doa/eco.tcl``, read after the
+change library), so they chose with shares 1.7 times too small; the
+constant was renamed for d's last run (revision 1 then swapped its data and status clusters). An
+xor2 as the relay of ``candidate_first`` drove its two gates at 0.58 ns;
+the a21oi, inverting, with an inverter back for set 0, holds it under the
+limit.
+
+The map as built takes 41 spare cells in revision 1 (flags in spare_03,
+compares in spare_07 and spare_06, data in spare_01, status in spare_02)
+and 39 in revision 2 (spare_03; spare_06 and spare_07; spare_02;
+spare_01), and moves pins on 71 and 69 nets. In both the old data input is
+rebuilt from its a22o's inputs; revision 1 takes three relays
+(``candidate_first``, the quotient bit and the hold select of the old
+input), revision 2 one (the quotient bit). The worst tap stands at 1.03
+and 1.08 of the model's reach, on count registers that the stage then
+reads under the limit; the model is a guide for the choice, the stage's
+and sign-off's extraction the judge.
+
+On the working tree that became commit ``ba1a517``:
+
+=========================== ================== ==================
+Check                       Revision 1         Revision 2
+=========================== ================== ==================
+signoff --only slack,       PASS, 0 pins over  PASS, 0 pins over
+electrical                  (worst: SRAM       (SRAM address pin)
+                            address pin 0.388
+                            ns)
+Setup, hold (sign-off, ns)  +0.108, +0.078     +0.054, +0.026
+signoff --only frozen       PASS, 93 nets      PASS, 154 nets
+                            rerouted           rerouted
+Equivalence with the        EQUIVALENT         EQUIVALENT
+patched netlist (eqcheck)
+Scan shift, eight chains    PASS (2,654 to     PASS (2,652 to
+                            2,666 flops)       2,665 flops)
+Four-state after reset      PASS               PASS
+=========================== ================== ==================
+
+Layout checks and pin comparison (``make check-eco``) and the clock
+reports (``make clock-eco``) passed in the same run.
