@@ -114,7 +114,7 @@ The findings and their state are listed in the following table.
      - Medium
      - Each ECO configuration lists three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
      - Faults check of both ECO configurations
-     - closed for revision 1: its whole sign-off run passes the faults check, 3 of 3 (run record r16); the configuration of revision 2 lists the same faults on the same copy, and its whole run was not made
+     - closed: both whole sign-off runs of the change pass the faults check, 3 of 3 (run record r16, section 5)
    * - E3
      - Spare clusters fixed before placement change release 1.1's placement and routing, which revision 2 closed at +0.055 ns only after many trials.
      - High

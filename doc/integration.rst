@@ -9,10 +9,9 @@ to the tracker's object-memory bank. Both carry the cell name
 ``kittery_doa``, so either can take the block's place in the chip.
 
 Release 1.2 hands off the layouts that carry the EXTRA status change
-(section 9), made in metal alone on the bases with spare cells. Those
-layouts are not signed off: 50 and 49 pins of the change's spare gates
-break the 0.5 ns slew limit at the slow corner (run record r16, section 4),
-while the bases with spares are. Sections 1
+(section 9), made in metal alone on the bases with spare cells; both the
+layouts with the change and the bases with spares are signed off (run
+record r16, sections 4 and 5). Sections 1
 to 8 describe the bases, whose figures come from the views of commit
 ``d6cb410`` (``make views`` in the release run of run record r15, section
 5) unless a figure names another run; the change leaves the outline, pins,

@@ -313,3 +313,42 @@ Four-state after reset      PASS               PASS
 
 Layout checks and pin comparison (``make check-eco``) and the clock
 reports (``make clock-eco``) passed in the same run.
+
+``make signoff`` on a clean clone of commit ``ba1a517`` rebuilt bases,
+changes and the patched copy (about 25 minutes of layout; the bases' final
+DEFs are byte for byte those of ``bcd588b``'s run, the changes' those of
+the working tree above) and ran both whole sign-offs with the release
+bars, then every project check on the layouts with the change: 8,777 s in
+all, exit 0. Both runs end SIGNOFF PASS, 32 checks passed (rebuilt and
+levels not applicable); the excerpt beside this record gives the verdicts
+and worst paths.
+
+=========================== ================== ==================
+Figure (whole run)          Rev. 1 with the    Rev. 2 with the
+                            change             change
+=========================== ================== ==================
+Verdict                     SIGNOFF PASS       SIGNOFF PASS
+Setup, worst (ns)           +0.108             +0.054
+Hold, worst (ns)            +0.078             +0.026
+Slew, pins over 0.5 ns      0 (worst 0.388 ns, 0 (worst 0.364 ns,
+                            an SRAM address)   an SRAM address)
+Clock slew at tt (ps)       130                144
+Static IR drop, worst rail  0.707%             0.743%
+Power, workload (mW)        214.4              220.0
+Cells added, removed, moved 0, 0, 0            0, 0, 0
+Nets rerouted (bound)       93 (120)           154 (200)
+Faults failing the bench    3 of 3             3 of 3
+Record (within 2%)          21 of 21           20 of 20
+=========================== ================== ==================
+
+The worst paths are those of the bases: revision 1's setup
+``u_solver.lanes[1].u_lane.window[19]`` to ``u_plus_v_q[11]``, revision
+2's ``u_scan.bank_delay[25]`` to lane 0's ``power_i_two[5]``. The project
+checks in the same make run passed: layout checks and pins of both against
+revision 1's base, scan shift through all eight chains and four-state on
+both netlists, the clock reports, the views of both and their check, the
+equivalence of the patched synthesized netlist with the patched RTL and of
+both change netlists with it, and the patched copy's twelve bench runs and
+model tests. runs/signoff.csv was not recorded again for the change's
+configurations; their rows come from the first map's layouts, and the
+record check above found every figure within 2% of them.
