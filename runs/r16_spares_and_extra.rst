@@ -349,6 +349,9 @@ revision 1's base, scan shift through all eight chains and four-state on
 both netlists, the clock reports, the views of both and their check, the
 equivalence of the patched synthesized netlist with the patched RTL and of
 both change netlists with it, and the patched copy's twelve bench runs and
-model tests. runs/signoff.csv was not recorded again for the change's
-configurations; their rows come from the first map's layouts, and the
-record check above found every figure within 2% of them.
+model tests. The whole runs' record check compared against the change's
+rows from the first map's layouts (all within 2%); after them,
+``signoff run --only bench,size,placement,routing,power,slack,exceptions,
+constrained,frozen,goals --record`` on the same layouts renewed both
+configurations' rows in runs/signoff.csv (wire length and revision 2's
+setup slack moved, by under 2%).

@@ -36,7 +36,7 @@ kittery_doa_eco,power_mw,214.381
 kittery_doa_eco,setup_slack_ns,0.107592
 kittery_doa_eco,synth_cells,86894
 kittery_doa_eco,timed_endpoints,104016
-kittery_doa_eco,wire_length_um,6.6002e+06
+kittery_doa_eco,wire_length_um,6.5999e+06
 kittery_doa_r2,bench_detection_cycles,3072
 kittery_doa_r2,bench_lanes,1
 kittery_doa_r2,bench_latency_cycles,4307
@@ -69,7 +69,7 @@ kittery_doa_r2_eco,latency_over_scan_cycles,1235
 kittery_doa_r2_eco,max_delays_ns,9.615
 kittery_doa_r2_eco,period_ns,9.615
 kittery_doa_r2_eco,power_mw,220.03
-kittery_doa_r2_eco,setup_slack_ns,0.055227
+kittery_doa_r2_eco,setup_slack_ns,0.054179
 kittery_doa_r2_eco,synth_cells,86894
 kittery_doa_r2_eco,timed_endpoints,104000
-kittery_doa_r2_eco,wire_length_um,7.29185e+06
+kittery_doa_r2_eco,wire_length_um,7.29101e+06
