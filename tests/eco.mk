@@ -28,6 +28,7 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.stamp
 	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_DIR)/vectors.log
 	$(MAKE) -C $(ECO_SRC)/tests/unit/peak cases > $(ECO_DIR)/unit_cases.log
+	$(MAKE) -C $(ECO_SRC)/tests/unit/solver cases >> $(ECO_DIR)/unit_cases.log
 	touch $@
 
 # Design file for sign-off from the root, naming the copy's sources
@@ -36,13 +37,16 @@ eco-design: $(ECO_DIR)/design.json
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.done scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO_SRC) $@
 
-# Model tests, the peak unit benches and every top-level bench run on the
-# copy. The unit benches run once, by make, and not again from pytest.
+# Model tests, the peak and solver unit benches and every top-level bench
+# run on the copy. The unit benches run once, by make, and not again from
+# pytest.
 eco-function: $(ECO_DIR)/source.done
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider -k "not bench" \
 	    tests/model tests/unit/front/test_front_models.py tests/unit/peak/test_peak.py
 	$(MAKE) -C $(ECO_SRC)/tests/unit/peak
+	$(MAKE) -C $(ECO_SRC)/tests/unit/solver model run
 	cd $(ECO_SRC) && tclsh tb/run_bench.tcl
+	$(MAKE) -C $(ECO_SRC) xcheck-rtl
 
 # Synthesis of the patched RTL, with the base's script and constraints. It is
 # redone when the copy's RTL changes content.
@@ -55,6 +59,7 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/synth.stamp
 	ls $(ECO_SRC)/rtl/*.v > $(ECO_SYNTH)/files.f
 	KITTERY_SCAN_FREE=1 $(SYNTHESIZE) kittery_doa $@ $(ECO_SYNTH) $(ECO_SYNTH)/files.f $(ECO_SRC)/rtl \
 	    constraints/kittery_doa_func.sdc $(THREADS) > $(ECO_SYNTH)/synth.log 2>&1
+	tclsh scripts/unit_cells.tcl $@ > $(ECO_SYNTH)/unit_cells.txt
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/1_synth.v
