@@ -112,29 +112,35 @@ grid, so the error includes the 12-bit steering format.
 4.2 Results
 -----------
 
-``python3 -m model.accuracy --trials 20`` runs the study: 20 trials for
-each SNR from 0 to 40 dB, each K from 1 to 4 and each spacing, with random
-source positions. The following table gives the worst figures over SNR of
-10 dB and more and over K, in grid steps. Grid is the error of the rounded
-grid alone, basis that of the solver's words on that grid in float, and
-chain that of the whole chain.
+``python3 -m model.accuracy --trials 20 --seed S`` runs the study with
+random source positions: 20 trials for one source at each K from 1 to 4
+and each SNR from 0 to 40 dB in 5 dB steps, and for two sources at each
+spacing, each K from 2 to 4 and each SNR from 0 to 40 dB in 10 dB steps.
+The following table sums seeds 1 to 20 (run record r17) and gives the
+worst figures over SNR of 10 dB and more and over K, in grid steps. Grid is
+the error of the rounded grid alone, basis that of the solver's words on
+that grid in float, and chain that of the whole chain. Spacings below 8
+steps lie outside the target.
 
-=========== ======== ======== ===== ====== ====== ====== ======
-Sources     Spacing  Resolved Same  Grid   Basis  Chain  Misses
-=========== ======== ======== ===== ====== ====== ====== ======
-One                  560      560   0.0027 0.0041 0.0063 0
-Two         4        0        0
-Two         6        12       12    0.0144 0.0460 0.0421 0
-Two         8        126      126   0.0270 0.1510 0.1026 1
-Two         12       439      439   0.0284 0.0295 0.0329 0
-Two         16       476      476   0.0094 0.0167 0.0162 0
-Two         24       480      480   0.0038 0.0089 0.0090 0
-=========== ======== ======== ===== ====== ====== ====== ======
+=========== ======== ======== ======== ====== ====== ====== ======
+Sources     Spacing  Resolved Same     Grid   Basis  Chain  Misses
+=========== ======== ======== ======== ====== ====== ====== ======
+One                  11,200   11,200   0.0036 0.0068 0.0075 0
+Two         4        15       15       0.0191 0.1460 0.0929 0
+Two         6        262      261      0.2303 0.2684 0.2684 6
+Two         8        2,640    2,638    0.3878 0.3384 0.3384 18
+Two         12       8,464    8,464    0.0925 0.1348 0.1312 4
+Two         16       9,533    9,533    0.0129 0.0411 0.0411 0
+Two         24       9,598    9,598    0.0068 0.0184 0.0183 0
+=========== ======== ======== ======== ====== ====== ====== ======
 
-The chain meets the target for one source and for two sources 12 or more
-steps apart. At 8 steps apart it misses once in 126 resolved peaks (K = 3,
-SNR 30 dB, trial 11: reference 100.491, chain 100.594, an error of 0.103
-steps). The largest element of W^H W - I over the study is 5.7e-4.
+The chain meets the target for one source and for two sources 16 or more
+steps apart, and misses it at 8 and 12 steps apart. At 8 steps apart 18 of
+2,640 resolved peaks miss: 16 are off by more than 0.1 steps, up to 0.338
+steps, and 2 are not found in the same place. At 12 steps apart 4 of 8,464
+miss, by up to 0.131 steps. The misses fall at K = 2 to 4 and at every SNR
+from 10 to 40 dB. The largest element of W^H W - I over the study is
+1.8e-3.
 
 At the same spacings the reference itself is off the true angles by 0.2 to
 1.1 steps rms (8 snapshots, loading of 2^-10), so the chain's excess is a
@@ -143,14 +149,30 @@ small fraction of the method's own error.
 4.3 Cases that miss
 -------------------
 
-The one miss is a pair of sources 8 steps apart. There the two minima are
-shallow and their curvature is small, so a small error in d moves them. The
-columns above show where the error arises: the 12-bit grid costs at most
-0.03 steps, and the solver's basis words up to 0.15 steps at 8 steps apart.
-The lanes round each projection s_k to 2^-16 before squaring it, which adds
-about 55 LSB rms to d; with exact lane arithmetic the study gives the same
-miss, so it comes from the solver's words. Closing it needs more precision
-in the solver's factors, which is left open.
+Every miss in the target region is a pair of sources 8 or 12 steps apart.
+There the two minima are shallow and their curvature is small, so a small
+error in d moves them. At every miss the 12-bit grid alone moves the
+reference peak by at most 0.09 steps, while the solver's words in float on
+the same grid give nearly the chain's error, or lose the peak as the chain
+does. The grid column's 0.23 and 0.39 steps at 6 and 8 steps apart each
+come from one trial whose reference minimum is a pair of nearly equal
+values of d, which any small change moves. The chain finds the second
+within 0.02 steps. The lanes round each projection s_k to 2^-16 before
+squaring it, which adds about 55 LSB rms to d. With exact lane arithmetic
+the study gives the same 11 misses at seeds 1 to 7 (basis store and scan
+lanes chapter, section 5.2), so the misses come from the solver's words.
+
+At high SNR the error of the solver's words can exceed d itself at the two
+angles next to a source. d there falls to zero or below and is clamped to
+1, so the peak becomes a two-angle plateau and is refined to t + 1/2. The
+study's worst miss at 8 steps apart (K = 4, 40 dB, chain 186.500 against
+186.162) is such a plateau. Single scenes miss by more in the same way: two
+sources at 47.363 and 55.363 (K = 4, 39.75 dB) are reported at 47.500 and
+55.500 against the reference's 47.511 and 55.140, an error of 0.360 steps,
+and two at 219.751 and 231.751 (K = 4, 35.67 dB) give 219.500 against
+219.841, an error of 0.341 steps (run record r17 gives their samples).
+Closing the misses needs more precision in the solver's factors, which is
+left open.
 
 An earlier form of the lanes rounded s_k to 2^-11. That put about 1,800 LSB
 rms of noise on d and gave 100 misses in the target region (up to 0.49 steps

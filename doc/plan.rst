@@ -207,9 +207,13 @@ Spectrum            floor(2^32 / d)              Saturated to 2^32 - 1
 
 The accuracy target is a refined angle within 0.1 grid steps of the
 floating-point reference, at the same peaks, at an SNR of 10 dB or more, for
-one source and for two sources 8 or more steps apart. The chain meets it
-except for one case in 126 at 8 steps apart (0.103 steps), which the
-solver's words cause.
+one source and for two sources 8 or more steps apart. The chain misses it
+at 8 and 12 steps apart, because of the error of the solver's words
+(reference model chapter, section 4). Over seeds 1 to 20 of
+``python3 -m model.accuracy --trials 20 --seed S``, 18 of 2,640 resolved
+peaks miss at 8 steps apart (worst 0.338 steps) and 4 of 8,464 at 12 steps
+apart (worst 0.131 steps). One source (worst 0.0075 steps) and sources 16
+or 24 steps apart (0.041 and 0.018 steps) meet it.
 
 6. Budgets
 ==========
