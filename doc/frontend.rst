@@ -25,7 +25,7 @@ cycle, so no input reaches logic deeper than a register enable. A beat is
 accepted at one a cycle unless the decode stage holds the registered beat.
 ``s_axis_tready`` is a function of registers only.
 
-``s_axis_tready`` is 0 in the following cases.
+``s_axis_tready`` is 0 only in the following cases.
 
 =========================================== ===================================
 Case                                        Reason

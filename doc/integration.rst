@@ -79,8 +79,8 @@ early clock-to-output arc on every output, all against the clock pin, so
 the clock tree's delay is inside them. The clock pins carry the tree's
 shortest and longest path to the registers (``min_clock_tree_path`` and
 ``max_clock_tree_path``). ``scan_en`` and ``test_mode`` are held at 0 in
-functional mode and have no arcs. ``scan_out`` is gated by ``scan_en``, so
-the models give it as constant 0.
+functional mode and have no arcs. Each ``scan_out`` is an AND of its chain's
+last flop with ``test_mode``, so the models give it as constant 0.
 
 The arcs were compared with the timing of the routed database at the slow
 and fast corners of revision 1 (inputs at 0 ns from the clock pin, outputs

@@ -17,7 +17,8 @@ The block has the following ports.
 Port               Dir   Clock   Function
 ================== ===== ======= ==============================================
 clk                in    --      Core clock, 104 MHz (9.615 ns)
-trk_clk            in    --      Tracker clock, 75 MHz (13.333 ns), asynchronous
+trk_clk            in    --      Tracker clock, up to 75 MHz (13.333 ns),
+                                 asynchronous, may stop outside reset
 rst_n              in    clk     Reset, low active, asynchronous assertion
 s_axis_tdata[31:0] in    clk     Input stream data
 s_axis_tuser       in    clk     Header flag, 1 on the first beat of a packet
@@ -157,8 +158,11 @@ Bits        Field        Meaning
 =========== ============ ======================================================
 
 FRAME, GRID and SETTINGS are errors: such a report has no peaks. RANK is a
-warning: a pivot of the solver's factorizations reached its floor, so the
+warning: a pivot of the solver's factorizations fell below its floor, so the
 model order exceeds the rank of the data, and the peaks are still reported.
+The loaded pivot of data whose rank is below K lies close to the floor,
+so rounding decides, and RANK can be 0 when K exceeds the rank of
+noiseless data.
 
 Each peak beat is laid out as follows.
 
@@ -200,7 +204,8 @@ d(t - 1), d(t) and d(t + 1), where t is the lowest angle of the run.
 5. Reset
 ========
 
-rst_n resets both clock domains. Its assertion acts at once in each domain.
+rst_n resets both clock domains. It must be held low for at least one clk
+period, and its assertion acts at once in each domain.
 Its release is synchronized to clk first and reaches the core domain three
 clk cycles after rst_n rises (two synchronizer stages and a release register
 midway along the die). The tracker domain is released two trk_clk cycles
@@ -231,7 +236,10 @@ functional mode. test_mode must change only while rst_n is low.
 =========================
 
 With m_axis_tready held at 1, the block accepts one detection per
-3,072 / L core cycles (L scan lanes), and a report's last beat leaves within
-3,072 / L + 1,500 core cycles of its detection's last sample. A stalled
-report port backs the pipeline up one detection at a time into the queue and
+3,072 / L core cycles (L scan lanes). With trk_clk at 75 MHz, the report of
+a detection that finds the block idle leaves its last beat within
+3,072 / L + 1,500 core cycles of the detection's last sample. Each
+detection accepted behind it while its samples are still read delays it by
+up to 96 cycles, and at most seven can. A stalled report port or a stopped
+trk_clk backs the pipeline up one detection at a time into the queue and
 then to s_axis_tready. No report is lost or duplicated.

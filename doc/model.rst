@@ -103,11 +103,11 @@ every part at -32768, and a noiseless source of modulus 32,767.
 
 The refined angle of every source peak must lie within 0.1 grid steps of
 the floating-point reference, and the chain must find it in the same place
-(within half a step), at an SNR of 10 dB or more, for K = 1 to 4, for one
-source and for two sources 8 or more steps apart. A source peak is a
-reference peak that lies within two steps of a true source and within a
-quarter of the spacing to the other source. The reference uses the ideal
-grid, so the error includes the 12-bit steering format.
+(within half a step), at an SNR of 10 dB or more, for one source at K = 1
+to 4 and for two sources 8 or more steps apart at K = 2 to 4. A source
+peak is a reference peak that lies within two steps of a true source and
+within a quarter of the spacing to the other source. The reference uses
+the ideal grid, so the error includes the 12-bit steering format.
 
 4.2 Results
 -----------

@@ -113,14 +113,18 @@ The following cases give a defined result.
 
 - All-zero input: every pivot of A is floored to 1, P = 0 and
   W = [I; 0] exactly (16,384 on the diagonal). RANK is set.
-- Full-scale input (every sample -32,768 - 32,768j): W(:, 0) = 4,729
-  (1/sqrt(12)) in every row. At K > 1, RANK is set.
+- Full-scale input (every sample -32,768 - 32,768j): at K = 1, W(:, 0) is
+  4,734 in row 0 and 4,729 (1/sqrt(12)) in the other rows. RANK is clear
+  at K = 1 and 2 and set at K = 3 and 4.
 - A noiseless single source at K = 4: G^H G has rank 1, three pivots are
   floored and RANK is set. The span of W holds the source: d at its angle
-  is below 1e-4 of abs(a)^2.
+  is below 3e-4 of abs(a)^2.
 - K above the number of sources: the extra columns span noise directions
   held by the loading; RANK is set when their Schur complements fall below
-  the floor.
+  the floor. With noiseless data of lower rank than K, the loaded pivot
+  lies close to the floor (a single source at K = 2 puts it
+  lambda^2 / (c + lambda) below, with c = A(0, 0)), so rounding decides,
+  and such a source sets RANK at some angles and not at others.
 - A detection with FRAME, GRID or SETTINGS status is not computed: the half
   is released, the solver waits for ``bs_free`` and commits the descriptor
   unchanged, with no basis writes.

@@ -508,7 +508,7 @@ Applied with patch -p1 to the copy of the project under build/eco/src.
              for (i = 0; i < OUT_DEPTH; i = i + 1)
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -152,13 +152,16 @@
+@@ -153,16 +153,18 @@
  [34:32]     order        K used for this detection (0 with SETTINGS)
  [31]        --           0
  [30:28]     peaks        Number of peak beats that follow (0 to K)
@@ -520,16 +520,21 @@ Applied with patch -p1 to the copy of the project under build/eco/src.
  =========== ============ ======================================================
  
 -FRAME, GRID and SETTINGS are errors: such a report has no peaks. RANK is a
--warning: a pivot of the solver's factorizations reached its floor, so the
+-warning: a pivot of the solver's factorizations fell below its floor, so the
 -model order exceeds the rank of the data, and the peaks are still reported.
+-The loaded pivot of data whose rank is below K lies close to the floor,
+-so rounding decides, and RANK can be 0 when K exceeds the rank of
+-noiseless data.
 +FRAME, GRID and SETTINGS are errors: such a report has no peaks and EXTRA
-+at 0. RANK is a warning: a pivot of the solver's factorizations reached its
-+floor, so the model order exceeds the rank of the data, and the peaks are
-+still reported. EXTRA can be set together with RANK.
++at 0. RANK is a warning: a pivot of the solver's factorizations fell below
++its floor, so the model order exceeds the rank of the data, and the peaks
++are still reported. The loaded pivot of data whose rank is below K lies
++close to the floor, so rounding decides, and RANK can be 0 when K exceeds
++the rank of noiseless data. EXTRA can be set together with RANK.
  
  Each peak beat is laid out as follows.
  
-@@ -195,7 +198,9 @@
+@@ -199,7 +201,9 @@
  whose neighbours on both sides are higher and whose value is below the
  threshold. A run that touches angle 0 or 255 is never a peak. The K peaks
  with the lowest d are kept, and each is refined by a parabola through
@@ -559,7 +564,7 @@ Applied with patch -p1 to the copy of the project under build/eco/src.
  
 --- a/doc/model.rst
 +++ b/doc/model.rst
-@@ -170,8 +170,11 @@
+@@ -192,8 +192,11 @@
  workload     6,199  32      Grid, then 32 detections back to back, K changed every
                              three, one to three random sources at 5 to 35 dB
  latency      3,773  7       One detection at a time, K = 4, 4, 3, 2, 1, 4, 4
@@ -573,7 +578,7 @@ Applied with patch -p1 to the copy of the project under build/eco/src.
  stalls       6,179  32      32 detections back to back at K = 4 with open threshold
  steering     17,730 15      Detections before any load, short, long, truncated
                              and reset-cut loads, a load of a grid shifted by ten
-@@ -185,9 +188,11 @@
+@@ -207,9 +210,11 @@
                              plateau and two equal pairs on a slope
  settings     4,459  14      Threshold one below, at and one above a peak's d, K
                              and threshold changes between detections
