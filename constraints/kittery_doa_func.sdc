@@ -16,10 +16,9 @@ if {[info exists ::env(KITTERY_SCAN_FREE)]} {
     # The flow leaves scan_en free so that its repairs also see the shift
     # paths. scan_en is timed to clk and changes only while the tester stops
     # both clocks or shifts them in phase, so its paths into trk_clk are cut.
-    # Its own setup is the shift mode's, at the tester's 40 ns period (the
-    # shift constraints); at the functional period it held the flow's
-    # repairs to paths from scan_en to the clock gates' test enables, which
-    # no mode times there.
+    # Its setup is timed in the shift mode, where it is free, at the
+    # tester's 40 ns period; at the functional period it would hold the
+    # flow's repairs to paths from scan_en to the clock gates' test enables.
     set_false_path -from [get_ports scan_en] -to [get_clocks trk_clk]
     set_false_path -setup -from [get_ports scan_en]
 } else {

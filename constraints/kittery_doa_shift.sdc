@@ -10,9 +10,10 @@ set_clock_uncertainty -setup 1.2 [get_clocks {clk trk_clk}]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk trk_clk}]
 
 # Test inputs
-# Shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the tester owns reset through the synchronizer bypass
+# scan_en is left free: the tester holds it at 1 to shift and at 0 for the
+# capture cycle, both at 40 ns, so this mode times shift, capture and the
+# paths from scan_en to the scan flops and clock gates, with its port budget.
+# The tester owns reset through the synchronizer bypass.
 set_case_analysis 1 [get_ports test_mode]
 
 set kittery_mode shift

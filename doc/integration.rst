@@ -298,6 +298,9 @@ scan_out                        out    clk      2.404 ns        10.0 ns
 
 The test ports and, in the shift mode, the stream ports get a quarter of
 the period of their clock (9.615 ns in functional mode, 40 ns in shift).
+``scan_en`` is held at 0 in functional mode and is free in the shift mode,
+where its paths to the scan flops' and clock gates' enables are timed at
+both corners.
 The chip meets these budgets when its port registers see the clock at the
 block's mean arrival, which lies within the tree paths of section 5. The
 timing models hold the same paths against the clock pin.

@@ -301,8 +301,10 @@ with lengths within 2% of each other, a lockup latch wherever a chain passes
 between the clocks, and no chain ending on a synchronizer's first stage. The
 scan ports are declared in the RTL, with ``scan_out`` tied low there. The
 sign-off modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
-``shift`` (both at 1, both clocks at 40 ns from the tester). The flow's
-repairs see ``scan_en`` free, so the shift paths are repaired too.
+``shift`` (``test_mode`` at 1 and ``scan_en`` free, both clocks at 40 ns
+from the tester), which times shift, capture and the paths from
+``scan_en``. The flow's repairs see ``scan_en`` free, so the shift paths
+are repaired too.
 
 8. Floorplan
 ============
