@@ -10,7 +10,7 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all flow synth layout eco-layout pictures clock eco reports early check outline routed-checks signoff FORCE
+.PHONY: all flow synth layout pictures clock eco reports early check outline routed-checks signoff FORCE
 all: flow
 
 # ============================================================================
@@ -19,10 +19,10 @@ all: flow
 # Each stage depends on a stamp of its inputs' content, so a stage is redone
 # when its inputs change and not for a new file date alone.
 
-RTL        := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
 ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl)
+# The metal-only change stage of release 1.2 is kept outside the build
 CHANGE_LIB := $(addprefix flow/lib/,stage_change.tcl change.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) $(CHANGE_LIB) flow/lib/views.tcl flow/lib/picture.tcl,$(FLOW_LIB))
 STAMP      := scripts/content_stamp.sh
@@ -35,21 +35,13 @@ REVISIONS  := kittery_doa kittery_doa_r2
 # the spare cells in the layout of the timing ECO and its limit repair in
 # shift mode
 FINAL_FROM := 12_spares.odb
-SYNTH_DIR  := $(BUILD)/kittery_doa
+# The layout implements the patched copy of the released RTL (tests/eco.mk),
+# synthesized once for both revisions
+SYNTH_DIR  := $(BUILD)/eco/synth
 
 flow: layout reports pictures
 
-# Synthesis, one netlist for both revisions
 synth: $(SYNTH_DIR)/1_synth.v
-
-$(SYNTH_DIR)/synth.stamp: $(RTL) $(SDC) tools/synth.tcl FORCE
-	@$(STAMP) $@ $(RTL) $(SDC) tools/synth.tcl
-
-$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.stamp
-	ls rtl/*.v > $(SYNTH_DIR)/files.f
-	KITTERY_SCAN_FREE=1 $(SYNTHESIZE) kittery_doa $@ $(SYNTH_DIR) $(SYNTH_DIR)/files.f rtl \
-	    constraints/kittery_doa_func.sdc $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
-	tclsh scripts/unit_cells.tcl $@ > $(SYNTH_DIR)/unit_cells.txt
 
 # Layout stages of one revision: $(1) is the revision
 define layout_stages
@@ -197,32 +189,6 @@ picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3
 
 $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
-# ============================================================================
-# Release 1.2: the EXTRA status change, metal-only, on each revision's final
-# layout with spares
-# ============================================================================
-# The base layouts above stay as their scripts make them; the change is a
-# stage on their final databases, in a folder of its own.
-CHANGE_FILES := flow/lib/stage_change.tcl flow/lib/change.tcl flow/kittery_doa/extra_status.tcl \
-    flow/kittery_doa/eco.tcl flow/kittery_doa_r2/eco.tcl flow/lib/stage.tcl tools/layout.tcl scripts/gds_pins.py
-
-define change_stage
-$(BUILD)/$(1)_eco/change.stamp: FORCE
-	@$(STAMP) $$@ $(CHANGE_FILES)
-
-$(BUILD)/$(1)_eco/final.odb: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/change.stamp
-	rm -rf $(BUILD)/$(1)_eco/views && mkdir -p $(BUILD)/$(1)_eco/views
-	cp $(BUILD)/$(1)/views/*.lef $(BUILD)/$(1)/views/*.lib $(BUILD)/$(1)_eco/views/
-	BLOCK_DIR=flow/$(1) BUILD_DIR=$(BUILD)/$(1)_eco BASE_DIR=$(BUILD)/$(1) CHANGE=extra_status.tcl \
-	    $(LAYOUT) flow/lib/stage_change.tcl > $(BUILD)/$(1)_eco/change.log 2>&1
-	$$(call gds_script,scripts/gds_pins.py,$(BUILD)/$(1)_eco/final_streamed.gds,$(BUILD)/$(1)_eco/final.gds) \
-	    > $(BUILD)/$(1)_eco/gds_pins.log 2>&1
-endef
-
-$(foreach revision,$(REVISIONS),$(eval $(call change_stage,$(revision))))
-
-eco-layout: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)_eco/final.odb)
-
 # Both revisions go to GDS, through their ECOs. At 7 threads each takes
 # about 7 to 10 minutes from a clean build, of which synthesis takes under
 # one. CI runs synthesis first and then both revisions side by side.
@@ -273,23 +239,18 @@ $(ROUTED_CHECKS): routed-checks-%:
 
 # Whole sign-off with the release bars (about an hour and 30 GB a layout:
 # one at a time, outside CI), and the project's own checks of the same
-# layouts. make signoff judges release 1.2, the layouts with the EXTRA
-# change; make signoff-base judges the bases with spares that the change
-# starts from. Every step runs though an earlier one fails, and make then
-# fails. Under the release bars a row of signoff/pending fails as well.
-# Sign-off runs with HOME set to an empty folder of its own: with HOME unset
-# the LVS extraction crashed after reading its start-up file.
+# layouts and of the patched copy. Every step runs though an earlier one
+# fails, and make then fails. Under the release bars a row of
+# signoff/pending fails as well. Sign-off runs with HOME set to an empty
+# folder of its own: with HOME unset the LVS extraction crashed after
+# reading its start-up file.
 SIGNOFF_HOME := $(abspath $(BUILD))/signoff-home
-SIGNOFF_RUNS := $(addprefix signoff-,$(REVISIONS) $(REVISIONS:%=%_eco))
-.PHONY: signoff-base $(SIGNOFF_RUNS) netlist-checks-r2 check-eco netlist-checks-eco
+SIGNOFF_RUNS := $(addprefix signoff-,$(REVISIONS))
+.PHONY: $(SIGNOFF_RUNS) netlist-checks-r2
 
-signoff: eco-layout eco-design eco-synth
-	$(MAKE) -k $(addprefix signoff-,$(REVISIONS:%=%_eco)) check-eco netlist-checks-eco clock-eco views \
-	    equivalence-eco eco-function
-
-signoff-base: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
-	$(MAKE) -k $(addprefix signoff-,$(REVISIONS)) check scan-shift xcheck outline netlist-checks-r2 clock \
-	    views-base equivalence
+signoff: layout eco-design
+	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 clock views \
+	    equivalence eco-function
 
 $(SIGNOFF_RUNS): signoff-%:
 	rm -rf $(SIGNOFF_HOME) && mkdir -p $(SIGNOFF_HOME)
@@ -298,24 +259,6 @@ $(SIGNOFF_RUNS): signoff-%:
 # Scan shift and four-state checks on revision 2's final netlist
 netlist-checks-r2:
 	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_r2/final.def CHECK_DIR=$(BUILD)/scancheck_r2 scan-shift xcheck-netlist
-
-# The layouts with the change: layout check, the pins of both against
-# revision 1's base, scan shift and four-state on both netlists, and the
-# clock report of the unchanged trees
-check-eco: eco-layout
-	BLOCK_DIR=flow/kittery_doa LAYOUT_DEF=$(BUILD)/kittery_doa_eco/final.def $(LAYOUT) scripts/check_layout.tcl
-	BLOCK_DIR=flow/kittery_doa_r2 LAYOUT_DEF=$(BUILD)/kittery_doa_r2_eco/final.def $(LAYOUT) scripts/check_layout.tcl
-	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/final.def $(BUILD)/kittery_doa_eco/final.def flow/kittery_doa/setup.tcl
-	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/final.def $(BUILD)/kittery_doa_r2_eco/final.def flow/kittery_doa_r2/setup.tcl
-
-netlist-checks-eco: eco-layout
-	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_eco/final.def CHECK_DIR=$(BUILD)/scancheck_eco scan-shift xcheck-netlist
-	$(MAKE) CHECK_DEF=$(BUILD)/kittery_doa_r2_eco/final.def CHECK_DIR=$(BUILD)/scancheck_r2_eco scan-shift xcheck-netlist
-
-clock-eco: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)_eco/clock.txt)
-
-$(BUILD)/%_eco/clock.txt: $(BUILD)/%_eco/final.odb scripts/clock_report.tcl
-	BLOCK_DIR=flow/$* BUILD_DIR=$(BUILD)/$*_eco REPORT_STAGE=final $(LAYOUT) scripts/clock_report.tcl > $@ 2>&1
 
 FORCE:
 
@@ -330,25 +273,13 @@ include flow/views.mk
 include tests/eco.mk
 
 # Synthesis runs once, ahead of both revisions' layouts, which then run side
-# by side at THREADS each, as do the changes of release 1.2 on them. The
-# equivalence check picks the newest database when make reads its files, so
-# it runs in a make call of its own after the flow.
-.PHONY: ci frozen-checks
+# by side at THREADS each. The equivalence check picks the newest database
+# when make reads its files, so it runs in a make call of its own after the
+# flow.
+.PHONY: ci
 ci: model units function xcheck-rtl eco-function
-	$(MAKE) synth eco-synth eco-design
+	$(MAKE) synth eco-design
 	$(MAKE) -j2 layout
-	$(MAKE) -j2 eco-layout reports
-	$(MAKE) check early scan-shift routed-checks frozen-checks
-	$(MAKE) equivalence equivalence-eco
-
-# The metal-only change of both revisions against its start, as sign-off's
-# frozen check judges it, side by side
-FROZEN_CHECKS := $(addprefix frozen-check-,$(REVISIONS))
-.PHONY: $(FROZEN_CHECKS)
-
-frozen-checks: eco-layout
-	mkdir -p $(SIGNOFF_HOME)
-	$(MAKE) -j2 $(FROZEN_CHECKS)
-
-$(FROZEN_CHECKS): frozen-check-%:
-	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*_eco.toml --only frozen --out $(BUILD)/signoff-ci/$*_eco
+	$(MAKE) -j2 reports
+	$(MAKE) check early scan-shift routed-checks
+	$(MAKE) equivalence

@@ -5,11 +5,8 @@
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 
-# The hand-off of release 1.2 is the layouts with the EXTRA change; the
-# bases' views stay buildable (views-base).
-.PHONY: views views-base $(addprefix views-,$(REVISIONS) $(REVISIONS:%=%_eco))
-views: $(addprefix views-,$(REVISIONS:%=%_eco))
-views-base: $(addprefix views-,$(REVISIONS))
+.PHONY: views $(addprefix views-,$(REVISIONS))
+views: $(addprefix views-,$(REVISIONS))
 
 # One session of the view writer: layout folder, VIEW_* settings, log name,
 # the revision whose settings apply
@@ -63,4 +60,3 @@ views-$(1): $$(addprefix $$($(1)_views),.gds .lef .v _lvs.v _pins.csv \
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision),$(revision))))
-$(foreach revision,$(REVISIONS),$(eval $(call view_rules,$(revision)_eco,$(revision))))

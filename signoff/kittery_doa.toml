@@ -1,12 +1,31 @@
-# Kittery-DOA, revision 1 (base outline): the implementation's sign-off settings.
+# Kittery-DOA, revision 1 (base outline): sign-off settings of the layout of the patched copy
 include = "signoff/kittery_doa.limits.toml"
-design = "design.json"
+design = "build/eco/design.json"
 patience = 4
 
 [files]
-synth = "build/kittery_doa/1_synth.v"
+synth = "build/eco/synth/1_synth.v"
 def = "build/kittery_doa/final.def"
 gds = "build/kittery_doa/final.gds"
+
+# Faults on logic that the mutant draw seldom reaches: the EXTRA status bit
+# and the wait for the pivot's write. Each must fail the bench of the
+# patched copy.
+[[fault]]
+patch = "eco/faults/extra_stuck_at_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/extra_other_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/extra_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/pivot_wait_early.patch"
+fails = "bench"
 
 # Modes
 [[mode]]

@@ -1,12 +1,31 @@
-# Kittery-DOA, revision 2 (outline less the north strip): the implementation's sign-off settings.
+# Kittery-DOA, revision 2 (outline less the north strip): sign-off settings of the layout of the patched copy
 include = "signoff/kittery_doa_r2.limits.toml"
-design = "design.json"
+design = "build/eco/design.json"
 patience = 4
 
 [files]
-synth = "build/kittery_doa/1_synth.v"
+synth = "build/eco/synth/1_synth.v"
 def = "build/kittery_doa_r2/final.def"
 gds = "build/kittery_doa_r2/final.gds"
+
+# Faults on logic that the mutant draw seldom reaches: the EXTRA status bit
+# and the wait for the pivot's write. Each must fail the bench of the
+# patched copy.
+[[fault]]
+patch = "eco/faults/extra_stuck_at_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/extra_other_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/extra_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/pivot_wait_early.patch"
+fails = "bench"
 
 # Modes
 [[mode]]

@@ -20,7 +20,7 @@ bench:
 	tclsh tb/run_bench.tcl
 
 # Lock, design, bench, coverage and mutants as sign-off judges them
-function:
+function: eco-design
 	signoff run signoff/kittery_doa.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
 

@@ -6,8 +6,11 @@ BUILD             ?= build
 EQCHECK_THREADS   ?= 4
 EQCHECK_REVISIONS ?= kittery_doa kittery_doa_r2
 EQCHECK_DIR       := $(BUILD)/eqcheck
-EQCHECK_SYNTH     := $(BUILD)/kittery_doa
-EQCHECK_RTL       := $(sort $(wildcard rtl/*.v))
+# The layouts implement the patched copy of the RTL (tests/eco.mk), whose
+# files exist only once make has written the copy
+EQCHECK_SYNTH     := $(BUILD)/eco/synth
+EQCHECK_SOURCE    := $(BUILD)/eco/source.done
+EQCHECK_RTL        = $(sort $(wildcard $(BUILD)/eco/src/rtl/*.v))
 EQCHECK_LIB       := $(PDK_ROOT)/sky130A/libs.ref
 EQCHECK_LIBS      := $(EQCHECK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                      $(EQCHECK_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
@@ -17,7 +20,7 @@ EQCHECK_LIBS      := $(EQCHECK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 equivalence: $(EQCHECK_DIR)/synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)/pass) equivalence-steps
 
 # Reference from the RTL: job folder, further options
-eqcheck_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I rtl \
+eqcheck_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I $(BUILD)/eco/src/rtl \
     --threads $(EQCHECK_THREADS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings \
     $(EQCHECK_RTL) > $(1)/ref.log 2>&1
 
@@ -37,7 +40,7 @@ eqcheck_netlist = cp $(1) $(2)/layout.odb && \
     laypnr -exit tools/eqcheck/write_netlist.tcl > $(2)/netlist.log 2>&1
 
 # Synthesized netlist
-$(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/synth.yaml tools/equivalence.mk
+$(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_SOURCE) tools/eqcheck/synth.yaml tools/equivalence.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(EQCHECK_SYNTH)/1_synth.v $(@D)/in/netlist.v
 	cp -r $(EQCHECK_SYNTH)/stages $(@D)/in/stages
@@ -54,7 +57,7 @@ eqcheck_database = $(lastword $(BUILD)/$(1)/6_detail_place.odb \
 
 define eqcheck_layout
 $(EQCHECK_DIR)/$(1)/pass: $(BUILD)/$(1)/6_detail_place.odb $(call eqcheck_database,$(1)) \
-        $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_RTL) tools/eqcheck/layout.yaml tools/eqcheck/step.yaml \
+        $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_SOURCE) tools/eqcheck/layout.yaml tools/eqcheck/step.yaml \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/placed/in $$(@D)/last/in
 	$$(call eqcheck_netlist,$(BUILD)/$(1)/6_detail_place.odb,$$(@D)/placed)
@@ -83,37 +86,3 @@ $(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb t
 endef
 $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(eval $(call eqcheck_step,$(revision),$(step)))))
 equivalence-steps: $(foreach revision,$(EQCHECK_REVISIONS),$(foreach step,$(EQCHECK_STEPS),$(EQCHECK_DIR)/$(revision)/$(step)/pass))
-
-# ----------------------------------------------------------------------------
-# Release 1.2: the netlists with the EXTRA change, against the patched RTL
-# ----------------------------------------------------------------------------
-# The patched copy's synthesized netlist against its RTL, and each layout
-# with the change against that netlist, register by register. The layout's
-# copy keeps its scan outputs (test_mode holds them at 0, as the synthesized
-# netlist's ties do) and leaves out the lockup latches, which the
-# synthesized netlist lacks.
-ECO_EQ_SYNTH := $(BUILD)/eco/synth
-ECO_EQ_RTL    = $(sort $(wildcard $(BUILD)/eco/src/rtl/*.v))
-
-eqcheck_eco_reference = gatesyn ref --top kittery_doa $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) -I $(BUILD)/eco/src/rtl \
-    --threads $(EQCHECK_THREADS) -o $(1)/in/ref.v --findings $(1)/in/ref.findings \
-    $(ECO_EQ_RTL) > $(1)/ref.log 2>&1
-
-.PHONY: equivalence-eco
-equivalence-eco: $(EQCHECK_DIR)/eco_synth/pass $(foreach revision,$(EQCHECK_REVISIONS),$(EQCHECK_DIR)/$(revision)_eco/pass)
-
-$(EQCHECK_DIR)/eco_synth/pass: $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/synth.yaml tools/equivalence.mk
-	rm -rf $(@D) && mkdir -p $(@D)/in
-	cp $(ECO_EQ_SYNTH)/1_synth.v $(@D)/in/netlist.v
-	cp -r $(ECO_EQ_SYNTH)/stages $(@D)/in/stages
-	$(call eqcheck_eco_reference,$(@D))
-	$(call eqcheck_run,$(@D),tools/eqcheck/synth.yaml)
-
-$(EQCHECK_DIR)/%_eco/pass: $(BUILD)/%_eco/final.odb $(ECO_EQ_SYNTH)/1_synth.v tools/eqcheck/step.yaml \
-        tools/eqcheck/write_netlist.tcl tools/equivalence.mk
-	rm -rf $(@D) && mkdir -p $(@D)/in
-	cp $(BUILD)/$*_eco/final.odb $(@D)/layout.odb && EQCHECK_NO_LOCKUPS=1 EQCHECK_DB=$(@D)/layout.odb \
-	    EQCHECK_NETLIST=$(@D)/in/netlist.v EQCHECK_CHECK_NETLIST=$(@D)/check.v \
-	    laypnr -exit tools/eqcheck/write_netlist.tcl > $(@D)/netlist.log 2>&1
-	cp $(ECO_EQ_SYNTH)/1_synth.v $(@D)/in/golden.v
-	$(call eqcheck_run,$(@D),tools/eqcheck/step.yaml)
