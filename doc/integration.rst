@@ -8,25 +8,22 @@ subsystem (north). Revision 2 cedes a full-length strip off the north edge
 to the tracker's object-memory bank. Both carry the cell name
 ``kittery_doa``, so either can take the block's place in the chip.
 
-Release 1.2 hands off the layouts that carry the EXTRA status change
-(section 9), made in metal alone on the bases with spare cells; both the
-layouts with the change and the bases with spares are signed off (run
-record r16, sections 4 and 5). Sections 1
-to 8 describe the bases, whose figures come from the views of commit
-``d6cb410`` (``make views`` in the release run of run record r15, section
-5) unless a figure names another run; the change leaves the outline, pins,
-grid, clock trees and timing arcs of the ports as they are.
+Release 1.3 hands off a new layout of both revisions, made from a patched
+copy of release 1.1's RTL. The copy adds the EXTRA status bit (section 9)
+and the solver's wait for a pivot's write (design review, F1). Sign-off
+judges the layouts with the configurations ``signoff/kittery_doa.toml`` and
+``signoff/kittery_doa_r2.toml``, which take the copy's design file. The
+figures in sections 2 to 7 come from the views of release 1.1's layouts at
+commit ``d6cb410`` (``make views`` in the release run of run record r15,
+section 5) unless a figure names another run.
 
 1. Views
 ========
 
-``make views`` writes the views of both revisions' layouts with the
-change from their final routed databases into
-``build/REVISION_eco/views/handoff/`` and then checks them (section 1.3).
-``make views-base`` writes those of the bases into
-``build/REVISION/views/handoff/``, and ``make views-kittery_doa_eco`` (or
-``_r2_eco``, ``views-kittery_doa``, ``views-kittery_doa_r2``) builds one. The files are listed below, each named after its
-revision.
+``make views`` writes the views of both revisions from their final routed
+databases into ``build/REVISION/views/handoff/`` and then checks them
+(section 1.3). ``make views-kittery_doa`` or ``make views-kittery_doa_r2``
+builds one. The files are listed below, each named after its revision.
 
 ======================== ===================================================
 File                     Contents
@@ -346,39 +343,14 @@ only by the block's logic.
   chip's wiring on met5, which adds coupling to the block's met4 wires.
 - The constraints' port delays refer to a register of this layout.
 
-9. Release 1.2: spare cells and the EXTRA change
-================================================
+9. Spare cells and the EXTRA status bit
+=======================================
 
 Both revisions hold spare cells in their base layers (floorplan chapter,
-section 9): 43 clusters and 695 cells in revision 1, 40 and 640 in
-revision 2, with 50 and 40 spare flops in the scan chains (four of each on
-``trk_clk`` by the report port). The release 1.2 layouts carry status bit 4
-of the report header (EXTRA, interface specification) in 41 of those
-cells in revision 1 and 39 in revision 2. The database that carries the change is each revision's
-``build/REVISION_eco/final.odb``, made from the base's final database by
-the change stage; the bases stay buildable and signed off.
-
-The following table lists what differs from the base, from sign-off's
-frozen check and the change stage's log (run record r16, section 5).
-
-=============================== ================== ==================
-Item                            Revision 1         Revision 2
-=============================== ================== ==================
-Cells added, removed, moved     0, 0, 0            0, 0, 0
-Cells resized                   0                  0
-Masks changed                   met1 to met4 and   the same
-                                mcon to via3
-Masks unchanged                 every base layer,  the same
-                                via4, met5
-Nets with moved pins            71                 69
-Nets routed again               93                 154
-Spare cells used                41 in 5 clusters   39 in 5 clusters
-Pins, outline, grid, clocks     unchanged          unchanged
-=============================== ================== ==================
-
-The spare cells used are two sdfrtp_1 (the flags, on ``clk``, staying in
-their scan chains), five buf_4, six nand2, five nor2, four mux2, four and2,
-three or2, three inv, one o21ai, and six xor2 and two a21oi in revision 1
-(five and one in revision 2). Their names are in the change stage's log.
-``make views`` writes and checks every view of the layouts with the change
-(section 1.3).
+section 9), and every spare is free, with its inputs tied and its outputs
+open. The spare flops stand in the scan chains, four of them on
+``trk_clk`` by the report port. The EXTRA status bit (status bit 4 of the
+report header) is in the RTL of the patched copy that the layouts
+implement, and the copy's interface specification gives its meaning.
+Release 1.2 made the same change in metal alone, in spares of its layouts
+(commit ``fd62b47``, run record r16).
