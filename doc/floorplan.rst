@@ -390,60 +390,31 @@ where the solver lies.
 9. Spare cells
 ==============
 
-Release 1.2 keeps spare cells in the base layers, so that a late change of
-function can be made in metal alone. They are inserted by their own stage
+Both revisions keep spare cells in their base layers, so that a late change
+of function can be made in metal alone. They are inserted by their own stage
 (``flow/lib/stage_spares.tcl``, settings in ``flow/kittery_doa/spares.tcl``)
-into the free sites of each revision's routed and signed-off layout, after
-the routed ECO and before the final database. Decap and fill make way for
-them and go back into the gaps afterwards; every other cell stays locked
-where it was, and only the new and changed nets are routed.
+into the free sites of each revision's routed layout, after the routed ECO
+and before the final database. Decap and fill make way for them and go back
+into the gaps afterwards. Every other cell stays locked where it was, and
+only the new and changed nets are routed. Every spare is left free.
 
-9.1 Cell map of the EXTRA change
---------------------------------
+9.1 Cluster mix
+---------------
 
-The cluster mix was sized from the change of release 1.2 (status bit 4,
-EXTRA), mapped onto cells first. Synthesis merged the peak unit's set-full
-compare into its count logic, so no net carries it and the compare is built
-from the count registers and the candidate's capacity (the capacity of the
-candidate's set, which synthesis kept as three nets of drive 4). The first
-map took six xor2, seven nor2, four mux2, four nand2, two or2, one and2 and
-one inv; a cluster holds two of each of sdfrtp_1, xor2, mux2, nor2 and
-nand2, one each of or2, and2, inv, a21oi, o21ai and buf_4, and a tie cell
-(17 cells).
+The cluster mix was sized from the EXTRA change (status bit 4), mapped onto
+the cells of release 1.1's netlist: six xor2, seven nor2, four mux2, four
+nand2, two or2, one and2 and one inv. A cluster holds two each of sdfrtp_1,
+xor2, mux2, nor2 and nand2, one each of or2, and2, inv, a21oi, o21ai and
+buf_4, and a tie cell (17 cells).
 
-That map spread its gates over the nearest free spares and failed the
-slew limit (section 9.2). The map as built (``flow/kittery_doa/extra_status.tcl``)
-keeps each group of gates in one cluster, and only base nets and buf_4
-outputs cross between clusters:
-
-=================== ============================================ ==========
-Group (cluster)     Cells                                        Count
-=================== ============================================ ==========
-Compare, each set   xor2 x 2, inv and mux2 (third bit), or2,     8 each
-                    nor2, and2 (valid candidate), buf_4
-Flags               sdfrtp_1 x 2 on ``clk``, nor2 x 2 and or2,   2 flops,
-                    and2 (update), inv (first angle), mux2 x 2   11 or 12
-                    (candidate's set), nand2 x 2 and o21ai
-                    (reported set), buf_4
-Status              nand2 x 2, nor2 (header select and no        4
-                    error bit), buf_4
-Data                a21oi, inv, buf_4, or, where the old input's  3 to 7
-                    a22o cannot reach the cluster, and2, a21oi,
-                    nand2 x 2, buf_4 rebuilding it from its
-                    inputs
-=================== ============================================ ==========
-
-The script picks the five clusters together: for each group at each
-cluster it takes every input at the net of its buffer tree that reaches
-the cluster best (distance from the net's nearest pin over drive strength
-and the driver's slew room), counts each buf_4 hop between groups as a
-share of 600 um, and takes the assignment whose shares, from the worst
-down, are least. A tap at 0.7 of its reach or more enters its cluster
-through one relay (a spare xor2 or a21oi with its other inputs on the
-tie cell) at the cluster's nearest edge. Revision 1 takes 41 spare cells
-(flags in spare_03, compares in spare_07 and spare_06, data in spare_01,
-status in spare_02), revision 2 39 (spare_03; spare_06 and spare_07;
-spare_02; spare_01).
+Release 1.2 made that change in metal in the spares of its layouts (commit
+``fd62b47``, run record r16, section 5), with a map that is now outside the
+build (``flow/kittery_doa/extra_status.tcl``). The map keeps each group of
+gates (a compare for each set, the flags, the status, the data input) in
+one cluster, and only base nets and buf_4 outputs cross between clusters.
+A tap at 0.7 of its reach or more enters its cluster through one relay. It
+took 41 spares in five clusters in revision 1 and 39 in revision 2. The
+layouts of the patched copy carry the change in their RTL.
 
 9.2 Pitch
 ---------
@@ -460,15 +431,17 @@ next cluster stays within that reach. Elsewhere, where a fix is a gate or
 two near one place, the pitch is 480 x 160 um, and a longer hop takes the
 cluster's buf_4 (0.5 ns at about 300 fF).
 
-The reach assumed above is wrong. Sign-off of the first map of the EXTRA
-change read 1.52 ns on a drive-1 nor2 at 52 fF, so such a gate meets the
-limit only up to about 17 fF, some 50 um of wire (run record r16, section
-4). Between clusters 100 to 220 um apart only the buf_4 can drive, and the
-clusters are built into the signed-off base layers as they are; the map
-as built keeps to that (section 9.1). The registers of the change sit 50 to
-150 um from the nearest cluster, so the drive-2 registers among them (the
-counts, ``candidate_first``, the quotient bit of the old data input) reach
-0.45 to 0.5 ns with one branch and would not with two.
+The reach assumed above is wrong. Sign-off of release 1.2's first map of
+the EXTRA change read 1.52 ns on a drive-1 nor2 at 52 fF, so such a gate
+meets the limit only up to about 17 fF, some 50 um of wire (run record r16,
+section 4). Between clusters 100 to 220 um apart only the buf_4 can drive,
+so a later metal change must keep each group of gates in one cluster and
+cross between clusters on buf_4 outputs, as release 1.2's map did. A tap
+also loads the base net that it joins. In release 1.2's layouts the change's
+registers sat 50 to 150 um from the nearest cluster, and the drive-2 ones
+among them (the counts, ``candidate_first``, the quotient bit of the old
+data input) reached 0.45 to 0.5 ns with one branch and would not have met
+the limit with two.
 
 9.3 Placement and scan
 ----------------------
