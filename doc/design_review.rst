@@ -4,11 +4,13 @@ Kittery-DOA design review
 
 The plan was reviewed against the requirements before design work began,
 a second time later, and a third time for release 1.2 (spare cells and the
-metal-only EXTRA change). Findings R1 to R10 come from the first review, S1
-to S3 from the second and E1 to E4 from the third. Each gives the case that failed, its severity, the
+EXTRA change, then made in metal alone). Findings R1 to R10 come from the
+first review, S1 to S3 from the second and E1 to E4 from the third. F1 and
+F2 are faults of release 1.1 that the patched copy and the constraints of
+release 1.3 mend. Each gives the case that failed, its severity, the
 change made, and the test or run that shows it closed. The state column
-gives the result as of the commit named in the README, from the testbench's
-runs and the layout runs named there.
+gives the result as of the commit named in the README, from the
+testbench's runs and the layout runs named there.
 
 1. Findings
 ===========
@@ -112,18 +114,30 @@ The findings and their state are listed in the following table.
    * - E2
      - The mutant draw (30 and 20 over about 8,600 lines) reaches the ten new lines only a few percent of the time.
      - Medium
-     - Each ECO configuration lists three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
-     - Faults check of both ECO configurations
-     - closed: both whole sign-off runs of the change pass the faults check, 3 of 3 (run record r16, section 5)
+     - Both sign-off configurations list three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
+     - Faults check of both sign-off configurations
+     - pending the new layouts' sign-off; closed for release 1.2 at commit fd62b47, where both whole sign-off runs of the metal change passed it, 3 of 3 (run record r16, section 5)
    * - E3
      - Spare clusters fixed before placement change release 1.1's placement and routing, which revision 2 closed at +0.055 ns only after many trials.
      - High
-     - The spares are a stage of their own on the routed layouts, in the free sites of decap and fill; the bases with spares are signed off at a commit of their own.
-     - Whole sign-off of both bases with spares; timing before and after in run record r16
-     - closed: both bases with spares end SIGNOFF PASS in whole runs with the release bars (run record r16); setup +0.108 and +0.054 ns against +0.109 and +0.055 ns before the spares
+     - The spares are a stage of their own on the routed layouts, in the free sites of decap and fill.
+     - Whole sign-off of both revisions; timing before and after the spare stage in run record r16
+     - pending the new layouts' sign-off; closed for release 1.2 at commit fd62b47, where both bases with spares ended SIGNOFF PASS in whole runs with the release bars (run record r16), setup +0.108 and +0.054 ns against +0.109 and +0.055 ns before the spares
    * - E4
-     - The header bit is a constant 0 in the base, so the change needs a set-full compare, set and clear logic for two flags and the header gating (about 25 gates with xor2 and mux2), not eight gates in one cluster. The report port's stream registers are on trk_clk, and every spare flop was a clk sink.
+     - The header bit is a constant 0 in release 1.1's RTL, so a metal change needs a set-full compare, set and clear logic for two flags and the header gating (about 25 gates with xor2 and mux2), not eight gates in one cluster. The report port's stream registers are on trk_clk, and every spare flop was a clk sink.
      - Medium
      - The change is mapped onto cells first and the mix sized from it (floorplan chapter, section 9). Four trk_clk spare flops stand by the report port, and every spare flop is in the base's scan chains.
-     - Cell map in run record r16; scan shift test on the bases with spares
-     - closed: the change as built takes 41 spares in revision 1 and 39 in revision 2, in five clusters each (run record r16, section 5); the scan shift test passes through every chain of both bases with spares, with four trk_clk spares in chain 7's tracker-clock run
+     - Cell map in run record r16; scan shift test
+     - closed for release 1.2 at commit fd62b47: the metal change took 41 spares in revision 1 and 39 in revision 2, in five clusters each (run record r16, section 5), and the scan shift test passed through every chain of both bases with spares, with four trk_clk spares in chain 7's tracker-clock run; no longer applies to the new layouts, which carry the change in their RTL and leave every spare free
+   * - F1
+     - At K = 2 the elimination factor of step 0 reads a stale window shift when the loaded first pivot (2^20 + 149) raises its row's shift, since a row's shift counts a write two cycles after it.
+     - High
+     - S_PIVOT_WAIT holds until the pivot's write has reached its row's window shift.
+     - Bench run numeric and the solver unit bench's case of that detection in the patched copy, both seen failing before the fix (report beat 55, case 72); the unit bench's check at each read of a shift; fault pivot_wait_early
+     - closed in RTL: the copy's twelve runs and solver unit bench pass (``make eco-function``); layout sign-off pending
+   * - F2
+     - scan_en is timed in no sign-off mode: release 1.1's constraints fix it by case analysis in both modes, so no path from it to the scan flops' and clock gates' enables is checked.
+     - Medium
+     - scan_en is free in the shift mode, timed at the tester's 40 ns with its 10.0 ns budget at both corners.
+     - Sign-off slack in the shift mode
+     - pending the new layouts' sign-off
