@@ -385,19 +385,23 @@ The same monitor counted 39 such reads in the unit testbench when the inner
 products were made to continue the previous sum, which shows that it can
 fail.
 
-9. Release 1.2: the EXTRA change
-================================
+9. The patched copy
+===================
 
-The released sources stay as they are. The change (status bit 4, EXTRA)
-stands as a patch that ``make eco-source`` applies to a copy of the project
-under ``build/eco/src``: the peak unit, the model, the vectors' generator,
-the peak unit's expectations, the bench's vector folder (``+cases=DIR``)
-and the interface table. The copy's vectors and expectations are written
-afresh from the patched model, and ``make eco-function`` runs the copy's
-model tests, the peak unit benches and all twelve runs of section 5, each
-report checked beat by beat against the patched model.
+The released sources stay as they are. Two patches, which
+``make eco-source`` applies in turn to a copy of the project under
+``build/eco/src``, add the EXTRA status bit (status bit 4) and the solver's
+wait for a pivot's write (design review, F1). The first changes the peak
+unit, the model, the vectors' generator, the peak unit's expectations, the
+bench's vector folder (``+cases=DIR``) and the interface table. The second
+changes the solver, the numeric run's vectors and the solver unit bench.
+The copy's vectors and expectations are written afresh from the patched
+model, and ``make eco-function`` runs the copy's model tests, the peak and
+solver unit benches, all twelve runs of section 5, each report checked beat
+by beat against the patched model, and the four-state check on the copy's
+RTL.
 
-The twelve runs are kept, and the new cases extend two of them. The
+The twelve runs are kept, and the EXTRA cases extend two of them. The
 straddle run gains twelve detections after its first 24: K = 4 with
 exactly four and with five minima below the threshold, the case of a set
 reused after a detection with no valid candidate (design review, E1), and
@@ -409,7 +413,15 @@ after the last one. The generator fails if any of these cases is missing.
 Over all cases, reports that carry K peaks have EXTRA set 20 times and
 clear 3 times at K = 1, and set 57 times and clear twice at K = 4.
 
-The mutant draw seldom reaches the change's ten lines, so each ECO
-configuration lists three faults on the new logic (``eco/faults``): the
-flag stuck at 0, the other set's flag, and no clear at angle 0. Each must
+The numeric run gains a K = 2 detection whose loaded first pivot
+(2^20 + 149) is the only word of row 0 at or above 2^20, so that its write
+raises the row's window shift. The solver unit bench takes the same scene
+as a case of its own, and checks at each read of a window shift that no
+write to that row lies within the two cycles before. Without the wait the
+numeric run fails at report beat 55 and the unit bench at case 72.
+
+The mutant draw seldom reaches the EXTRA bit's ten lines or the wait's one
+term, so both sign-off configurations list four faults (``eco/faults``):
+the flag stuck at 0, the other set's flag, no clear at angle 0, and the
+wait that ends before the pivot's write (``pivot_wait_early``). Each must
 fail the copy's bench in the faults check of the whole sign-off run.
