@@ -21,7 +21,7 @@ all: flow
 
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl)
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl nets.tcl)
 # The metal-only change stage of release 1.2 is kept outside the build
 CHANGE_LIB := $(addprefix flow/lib/,stage_change.tcl change.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) $(CHANGE_LIB) flow/lib/views.tcl flow/lib/picture.tcl,$(FLOW_LIB))
@@ -85,13 +85,13 @@ $(BUILD)/$(1)/clock.stamp: FORCE
 	@$(STAMP) $$@ flow/kittery_doa/clock.tcl flow/lib/stage_clock.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/global_route.stamp: FORCE
-	@$(STAMP) $$@ flow/lib/stage_global_route.tcl
+	@$(STAMP) $$@ flow/lib/stage_global_route.tcl flow/lib/nets.tcl
 
 $(BUILD)/$(1)/detail_route.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_detail_route.tcl flow/lib/fill.tcl
 
 $(BUILD)/$(1)/eco.stamp: FORCE
-	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_eco.tcl flow/lib/fill.tcl tools/layout.tcl
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_eco.tcl flow/lib/nets.tcl flow/lib/fill.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/shift_eco.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_shift_eco.tcl flow/lib/clock_pass.tcl $(SDC)
@@ -252,9 +252,11 @@ signoff: layout eco-design
 	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 clock views \
 	    equivalence eco-function
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
+# place of comparing them.
 $(SIGNOFF_RUNS): signoff-%:
 	rm -rf $(SIGNOFF_HOME) && mkdir -p $(SIGNOFF_HOME)
-	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*.toml --release --out $(BUILD)/signoff/$*
+	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*.toml --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Scan shift and four-state checks on revision 2's final netlist
 netlist-checks-r2:

@@ -1,10 +1,10 @@
 # ============================================================================
-# eco.mk : release 1.2 change on a patched copy of the project
+# eco.mk : the patched copy of the released project
 # ============================================================================
 
-# The released sources stay as they are. The change's patch is applied to a
-# copy of every tracked file, whose vectors and unit expectations are then
-# written afresh from the patched model.
+# The released sources stay as they are. The patches in eco/ are applied in
+# name order to a copy of every tracked file, whose vectors and unit
+# expectations are then written afresh from the patched model.
 ECO_DIR   := $(BUILD)/eco
 ECO_SRC   := $(ECO_DIR)/src
 ECO_PATCH := $(sort $(wildcard eco/*.patch))

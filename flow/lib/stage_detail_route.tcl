@@ -13,6 +13,11 @@ place_fill $decap_cells $fill_cells
 global_connect
 check_placement -verbose
 
+# The router's antenna diodes keep clear of the tie cells too (npc.2);
+# without the padding here the first routed ECO round failed its placement
+# check on 20 diodes and loads beside them and was undone.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # Routing stays on met1 to met4; met5 is the power grid alone.
 lassign [split $signal_layers -] bottom_layer top_layer
 set_thread_count $env(THREADS)

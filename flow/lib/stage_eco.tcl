@@ -5,10 +5,17 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join $flow_dir .. .. tools layout.tcl]
 source [block_file eco.tcl]
+source [file join $flow_dir nets.tcl]
 open_stage $build_dir 9_detail_route
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# In the crowded band the router once took an 870 um clock trunk 3.6 mm
+# round, and its buffers saw 1.1 ns of slew at ss; routed again alone, with
+# the other nets in place, it took 990 um.
+lassign [split $signal_layers -] bottom_layer top_layer
+reroute_long_clock_nets 2.0 100 $bottom_layer $top_layer
 
 # Sign-off's extraction reads slews on long nets up to a third above the
 # ECO's own, so the ECO repairs to a tighter limit than the specification's
