@@ -21,7 +21,7 @@ all: flow
 
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl nets.tcl)
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl nets.tcl stage_last_eco.tcl)
 # The metal-only change stage of release 1.2 is kept outside the build
 CHANGE_LIB := $(addprefix flow/lib/,stage_change.tcl change.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) $(CHANGE_LIB) flow/lib/views.tcl flow/lib/picture.tcl,$(FLOW_LIB))
@@ -32,9 +32,9 @@ SRAM_LEF   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 REVISIONS  := kittery_doa kittery_doa_r2
 
 # The routed stage that the final database, DEF and GDS are written from:
-# the spare cells in the layout of the timing ECO and its limit repair in
-# shift mode
-FINAL_FROM := 12_spares.odb
+# the last repair on the layout with spares, after the timing ECO and its
+# limit repair in shift mode
+FINAL_FROM := 13_last_eco.odb
 # The layout implements the patched copy of the released RTL (tests/eco.mk),
 # synthesized once for both revisions
 SYNTH_DIR  := $(BUILD)/eco/synth
@@ -100,6 +100,10 @@ $(BUILD)/$(1)/spares.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl flow/kittery_doa/spares.tcl flow/$(1)/spares.tcl) \
 	    flow/lib/stage_spares.tcl flow/lib/spares.tcl flow/lib/fill.tcl tools/layout.tcl
 
+$(BUILD)/$(1)/last_eco.stamp: FORCE
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl flow/kittery_doa/last_eco.tcl flow/$(1)/last_eco.tcl) \
+	    flow/lib/stage_last_eco.tcl flow/lib/fill.tcl tools/layout.tcl
+
 $(BUILD)/$(1)/final.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py
 
@@ -129,6 +133,10 @@ $(BUILD)/$(1)/11_shift_eco.odb: $(BUILD)/$(1)/10_eco.odb $(BUILD)/$(1)/shift_eco
 # Spare cell clusters in the free sites of the routed layout
 $(BUILD)/$(1)/12_spares.odb: $(BUILD)/$(1)/11_shift_eco.odb $(BUILD)/$(1)/spares.stamp
 	$$(call stage,$(1),spares)
+
+# Last repair of the limits and setup that sign-off reads tighter
+$(BUILD)/$(1)/13_last_eco.odb: $(BUILD)/$(1)/12_spares.odb $(BUILD)/$(1)/last_eco.stamp
+	$$(call stage,$(1),last_eco)
 
 $(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/12_spares.odb
 

@@ -51,7 +51,7 @@ $(EQCHECK_DIR)/synth/pass: $(EQCHECK_SYNTH)/1_synth.v $(EQCHECK_SOURCE) tools/eq
 # the scan outputs taken off. The placed netlist is proved against the RTL,
 # guided by the synthesis stages, and the netlist of the last stage of the
 # flow that exists against the placed one, register by register.
-EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares final
+EQCHECK_STAGES   := 6_detail_place 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares 13_last_eco final
 eqcheck_database = $(lastword $(BUILD)/$(1)/6_detail_place.odb \
     $(wildcard $(foreach stage,$(EQCHECK_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 
@@ -74,7 +74,7 @@ $(foreach revision,$(EQCHECK_REVISIONS),$(eval $(call eqcheck_layout,$(revision)
 
 # Each routed stage's netlist against the placed one, register by register,
 # so that every netlist of the flow is proved and not only the last
-EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares
+EQCHECK_STEPS    := 7_clock 8_global_route 9_detail_route 10_eco 11_shift_eco 12_spares 13_last_eco
 define eqcheck_step
 $(EQCHECK_DIR)/$(1)/$(2)/pass: $(EQCHECK_DIR)/$(1)/pass $(BUILD)/$(1)/$(2).odb tools/eqcheck/step.yaml \
         tools/eqcheck/write_netlist.tcl tools/equivalence.mk
