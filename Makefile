@@ -260,11 +260,19 @@ signoff: layout eco-design
 	$(MAKE) -k $(SIGNOFF_RUNS) check scan-shift xcheck outline netlist-checks-r2 clock views \
 	    equivalence eco-function
 
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
-# place of comparing them.
 $(SIGNOFF_RUNS): signoff-%:
 	rm -rf $(SIGNOFF_HOME) && mkdir -p $(SIGNOFF_HOME)
-	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*.toml --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*.toml --release --out $(BUILD)/signoff/$*
+
+# The figures that the whole runs compare with runs/signoff.csv, written
+# afresh from the checks that make them, for a layout that moves them
+RECORD_CHECKS := bench,size,placement,routing,power,slack,exceptions,constrained,goals
+RECORD_RUNS   := $(addprefix record-,$(REVISIONS))
+.PHONY: $(RECORD_RUNS)
+
+$(RECORD_RUNS): record-%:
+	mkdir -p $(SIGNOFF_HOME)
+	HOME=$(SIGNOFF_HOME) $(SIGNOFF) signoff/$*.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff-record/$*
 
 # Scan shift and four-state checks on revision 2's final netlist
 netlist-checks-r2:

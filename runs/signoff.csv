@@ -1,23 +1,23 @@
 name,figure,value
 kittery_doa,bench_detection_cycles,3072
 kittery_doa,bench_lanes,1
-kittery_doa,bench_latency_cycles,4307
-kittery_doa,cell_area_um2,1.4858e+06
+kittery_doa,bench_latency_cycles,4308
+kittery_doa,cell_area_um2,1.47819e+06
 kittery_doa,core_area_um2,5.74214e+06
 kittery_doa,die_area_um2,5.80776e+06
 kittery_doa,die_aspect,4.00003
-kittery_doa,excepted_endpoints,308
-kittery_doa,exceptions,14
-kittery_doa,hold_slack_ns,0.078346
+kittery_doa,excepted_endpoints,310
+kittery_doa,exceptions,13
+kittery_doa,hold_slack_ns,0.068306
 kittery_doa,lane_cycles_per_detection,3072
-kittery_doa,latency_over_scan_cycles,1235
+kittery_doa,latency_over_scan_cycles,1236
 kittery_doa,max_delays_ns,9.615
 kittery_doa,period_ns,9.615
-kittery_doa,power_mw,214.379
-kittery_doa,setup_slack_ns,0.107592
-kittery_doa,synth_cells,87292
-kittery_doa,timed_endpoints,104008
-kittery_doa,wire_length_um,6.59527e+06
+kittery_doa,power_mw,215.766
+kittery_doa,setup_slack_ns,0.037911
+kittery_doa,synth_cells,87434
+kittery_doa,timed_endpoints,126760
+kittery_doa,wire_length_um,6.71648e+06
 kittery_doa_eco,bench_detection_cycles,3072
 kittery_doa_eco,bench_lanes,1
 kittery_doa_eco,bench_latency_cycles,4307
