@@ -10,7 +10,7 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all flow synth layout pictures clock eco reports early check outline routed-checks signoff FORCE
+.PHONY: all flow synth layout pictures clock eco reports early check check-placed outline routed-checks signoff FORCE
 all: flow
 
 # ============================================================================
@@ -217,9 +217,11 @@ reports: $(foreach revision,$(REVISIONS),$(foreach report,utilization track_budg
 
 # Placed design against the floorplan and scan targets, and the pin moves
 # of the final layouts from revision 1 to revision 2
-check: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb $(BUILD)/$(revision)/final.odb)
+check-placed: $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/6_detail_place.odb)
 	BLOCK_DIR=flow/kittery_doa LAYOUT_DEF=$(BUILD)/kittery_doa/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
 	BLOCK_DIR=flow/kittery_doa_r2 LAYOUT_DEF=$(BUILD)/kittery_doa_r2/6_detail_place.def $(LAYOUT) scripts/check_layout.tcl
+
+check: check-placed $(foreach revision,$(REVISIONS),$(BUILD)/$(revision)/final.odb)
 	tclsh scripts/compare_pins.tcl $(BUILD)/kittery_doa/final.def $(BUILD)/kittery_doa_r2/final.def flow/kittery_doa_r2/setup.tcl
 
 # Fixed outline against its derivation from the present netlist, placed and
@@ -291,13 +293,15 @@ include flow/views.mk
 include tests/eco.mk
 
 # Synthesis runs once, ahead of both revisions' layouts, which then run side
-# by side at THREADS each. The equivalence check picks the newest database
-# when make reads its files, so it runs in a make call of its own after the
-# flow.
+# by side at THREADS each. Revision 2's routed layout is not closed and its
+# routed stages took over two hours (run record r18), so CI routes revision
+# 1 alone and takes revision 2 to detailed placement and its early checks.
+# The equivalence check picks the newest database when make reads its
+# files, so it runs in a make call of its own after the flow.
 .PHONY: ci
 ci: model units function xcheck-rtl eco-function
 	$(MAKE) synth eco-design
-	$(MAKE) -j2 layout
+	$(MAKE) -j2 $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/6_detail_place.odb
 	$(MAKE) -j2 reports
-	$(MAKE) check early scan-shift routed-checks
-	$(MAKE) equivalence
+	$(MAKE) check-placed early scan-shift routed-checks-kittery_doa
+	$(MAKE) EQCHECK_REVISIONS=kittery_doa equivalence

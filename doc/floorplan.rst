@@ -328,7 +328,8 @@ slew limit (run record r12). The 88 trk_clk flops form one run inside the
 chain at their height, with a lockup latch (dlxtn_1, open while the
 launching clock is low) at each change of clock, so every chain starts and
 ends on a clk flop. No chain ends on a synchronizer's first stage. The
-chains are 2,652 or 2,653 flops long (r12).
+chains are 2,652 or 2,653 flops long before the spare flops join them
+(r12; section 9.3).
 
 7. Track budget
 ===============
@@ -469,20 +470,19 @@ scan lanes, whose registers are almost all behind clock gates. Four
 ``trk_clk`` spare flops join the tracker-clock run of their chain in the
 cluster nearest the report port's tracker-clock registers.
 
-The following table gives the result in both revisions. Run record r16
-gives the timing before and after.
+The following table gives the result in revision 1's layout of release
+1.3 (spare stage log, run record r18). Revision 2's layout of that release
+is not closed.
 
-=============================== ================ ================
-Quantity                        Revision 1       Revision 2
-=============================== ================ ================
-Clusters                        43               40
-Clusters with spare flops       23               18
-Spare cells                     695              640
-Spare flops on ``clk``          46               36
-Spare flops on ``trk_clk``      4                4
-Share of the final cells        0.53%            0.48%
-Chain lengths                   2,654 to 2,666   2,652 to 2,665
-=============================== ================ ================
+=============================== ================
+Quantity                        Revision 1
+=============================== ================
+Clusters                        46
+Clusters with spare flops       21
+Spare cells                     736
+Spare flops in the chains       46
+Chain lengths                   2,653 to 2,668
+=============================== ================
 
 The stage writes the cluster table (``runs/kittery_doa_spares.tsv`` and
 ``runs/kittery_doa_r2_spares.tsv``, cluster, location, area and cells) and a

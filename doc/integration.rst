@@ -318,8 +318,8 @@ timing models assume. ``test_mode`` bypasses the reset synchronizers so that
 the tester owns reset, and must change only while ``rst_n`` is low. To
 shift, both clock pins are driven by the tester at 40 ns in phase, with
 ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` held high. Eight chains run
-from ``scan_in[i]`` to ``scan_out[i]``, each 2,652 or 2,653 flops long
-(run record r12), and start and end on ``clk`` flops, with a lockup latch
+from ``scan_in[i]`` to ``scan_out[i]``, 2,653 to 2,668 flops long in
+revision 1's layout (scan shift test, run record r18), and start and end on ``clk`` flops, with a lockup latch
 wherever a chain passes between the clocks. The ten SRAMs are not in the
 chains. Their port 1 is tied inactive, and their port 0 is written and read
 only by the block's logic.

@@ -63,3 +63,9 @@ r16,kittery_doa,spares s1 nearest ungated host (87292 cells),sign-off slack and 
 r16,kittery_doa,spares s3 hosts with room reach 120 um (87292 cells),sign-off slack and electrical,func and shift,0.107,0.000,0.078,,,,,r16_spares_and_extra.rst
 r16,kittery_doa,spares s4 released (87292 cells),sign-off release,func and shift,0.108,0.000,0.078,,,0,1485800,r16_spares_and_extra.rst
 r16,kittery_doa_r2,spares s4 released (87292 cells),sign-off release,func and shift,0.054,0.000,0.026,,,0,1519211,r16_spares_and_extra.rst
+r18,kittery_doa,patched copy t1 release 1.2 flow (87444 cells),sign-off slack and electrical,func and shift,-0.275,-2.373,0.016,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t3 long clock nets routed again (87444 cells),sign-off slack and electrical,func and shift,-0.016,-0.040,0.069,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t4 last repair stage (87444 cells),sign-off slack and electrical,func and shift,-0.017,-0.042,0.069,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t5 long nets held (87444 cells),sign-off slack and electrical,func and shift,-0.015,-0.037,0.069,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t6 named cells (87444 cells; adopted),sign-off slack and electrical,func and shift,0.038,0.000,0.068,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,patched copy t3 (87444 cells),routed ECO,flow,-0.182,-2.082,0.027,,,,,r18_solver_mend_and_scan_enable.rst

@@ -1,0 +1,119 @@
+=====================================================================
+r18: solver mend, scan_en timing and a new layout of both revisions
+=====================================================================
+
+r18 starts from commit ``fd62b47`` (release 1.2). It mends the solver's
+window shift hazard as a second patch on the copy of release 1.1, times
+``scan_en`` in the shift mode, and lays out the patched copy (the EXTRA
+change and the mend, both in the RTL) in both outlines with the flow of
+release 1.2. Layout runs were made at 7 threads. "ECO reading" is the
+flow's own setup at the slow corner on the kit's maximum RC rules;
+sign-off figures come from ``signoff run --only slack,electrical`` on the
+final DEF unless a table says otherwise.
+
+1. Solver mend
+==============
+
+A row's window shift is registered one cycle after the row's magnitude
+register, so it shows a write two cycles later. The first pivot's
+reciprocal starts during the stream, so ``S_PIVOT_WAIT`` could leave in
+the cycle of the pivot's write, and at K = 2 ``S_FACTOR`` (one cycle,
+``P_ELIMINATE``) then took ``sweep_base`` from the old shift. Every other
+read of a shift follows a drain of the pipeline, which covers the lanes'
+writes. ``eco/window_shift.patch`` holds ``S_PIVOT_WAIT`` until
+``pivot_write`` has fallen, which covers every exit of the state (both
+phases, ``S_INNER`` at K = 1) at every step.
+
+The K = 2 scene whose loaded first pivot is 2^20 + 149 joined the numeric
+run and the solver unit bench. Before the mend:
+
+- numeric run: ``BENCH FAIL report beat 55 (line 57 of
+  tests/cases/numeric.out): got 9004000000000392 last 0, expected
+  96960000000021f1 last 0``
+- unit bench: ``case 72: W(0,0) = 3f1c0000, expected 07460000``
+- the unit bench's new check at each read of a shift: ``factor read the
+  window shift of row 0 within two cycles of its write`` in the first
+  case; with ``tag_valid[6]`` taken out of the drain, ``lane window of
+  rows 0001 read within two cycles of their write``.
+
+After the mend the twelve runs pass at L = 1 (two-state and four-state)
+and at L = 3, and the unit bench passes all 73 cases. The solver takes
+one cycle more at every K (257, 401, 549 and 701 cycles), the latency run
+4,308 cycles at L = 1 and 2,268 at L = 3 (from 4,307 and 2,267). The
+fault patch ``pivot_wait_early`` reverts the mend for sign-off's faults
+check.
+
+2. scan_en
+==========
+
+Both sign-off modes held ``scan_en`` by case analysis, so no path from it
+was timed. The shift constraints now leave it free; the shift mode then
+times shift, capture and the paths from ``scan_en`` to the scan enables
+and the clock gates' test enables at 40 ns with its 10.0 ns budget. The
+first sign-off reading of the new layout passed setup and hold in the
+shift mode at every corner.
+
+3. Layout trials
+================
+
+=== ================================================= ==================== =====================================
+Run Flow                                              Revision 1           Revision 2
+=== ================================================= ==================== =====================================
+t1  release 1.2's flow on the patched copy            ECO -0.190 ns;       ECO round 1 undone (DPL-0033),
+                                                      sign-off setup       971 pins over the ECO's aim;
+                                                      -0.275 ns (18 ends), stopped
+                                                      hold +0.016 ns,
+                                                      12 pins over
+t2  clock trunks routed first, held near their span;  trunk still 3.6 mm   --
+    router's diodes padded from tie cells             at global route;
+                                                      stopped
+t3  ECO routes long clock nets again, alone           ECO +0.026 ns;       3 clock nets routed again
+                                                      sign-off -0.016 ns
+                                                      (3 ends), 6 pins
+                                                      over
+t4  last repair stage (slew aim 0.40 ns, drive 8,     -0.017 ns (3 ends),  --
+    spare flops drive 2, margin 0.08 ns, 2 rounds)    2 pins over
+t5  also long nets (over 500 um) held to 0.37 ns,     -0.015 ns, 2 pins    --
+    4 rounds                                          over
+t6  also named cells: the inv_6 to inv_12, the        setup +0.038 ns,     shift stage stopped after two hours
+    scan-lane ends' a31o_2 to a31o_4                  hold +0.068 ns, no   in its last clock pass (below)
+                                                      pin over (adopted)
+=== ================================================= ==================== =====================================
+
+- t1, revision 1: the router took the 870 um tree net
+  ``clknet_11_1_0_clk`` 3.6 mm round the crowded band (up to the north
+  edge). Its two buffers saw 1.100 and 1.044 ns of slew at ss, and the
+  late branch launched the worst paths (``u_solver.lanes[3]``, -0.275 ns).
+  Revision 2: the detailed router's antenna diodes and loads stood beside
+  tie cells without their padding, the ECO's first round failed its
+  placement check (DPL-0033) and was undone.
+- t2: holding the trunks in global route left the detour as it was, so
+  the hold is kept only as a routing order. Routed again alone in the
+  ECO, with every other net in place, the trunk took 991 um (t3).
+- t3, revision 1: the pins over were two spare flops' scan hops (167 and
+  209 um, 0.586 and 0.552 ns), and an inv_6 on 662 um of wire (0.547 ns);
+  the misses were three scan-lane ends, ``u_scan.bank_delay[24]`` to
+  ``i_two[4]`` of lane 0, which the ECO read 0.13 ns early.
+- t4 and t5 made the spare flops of drive 2 and mended the hops; the
+  inv_6 read 0.06 ns in the flow's extraction and stayed.
+- Between t5 and t6 two other sets of named cells were tried on the
+  scan-lane paths: the launch register ``u_scan.bank_delay[24]`` as
+  sdfxtp_4 (clock to output 0.813 ns for 0.745, setup -0.034 ns) and the
+  two a221o gates a size up (0.638 ns for 0.550 on the a221o_1, setup
+  -0.018 ns). Only the a31o gained (0.445 ns for 0.507); t6 keeps it alone.
+- t6, revision 1: the last stage swapped 67 cells, kept one of its four
+  rounds (ECO reading +0.033 ns, hold +0.041 ns) and left 12 pins over its
+  0.40 ns aim, all on clock tree nets at 0.41 to 0.46 ns. Final DEF sha256
+  ``cdfa11c5...``.
+- Revision 2 (t3 flow, before the last stage existed): the ECO routed three
+  clock nets again (1,434, 203 and 752 um for spans of 608, 48 and 233 um,
+  to 878, 47 and 328 um). It started at -0.467 ns with 964 pins over its
+  0.42 ns aim; its first round repaired the limits to 247 pins but cost
+  1.3 ns of setup and was undone, and the skew rounds were undone too,
+  which left -0.18 ns and 942 pins. The shift stage's limit repairs then
+  routed 80, 342 split loads and 11 more cells, each edit a detailed route
+  of 17 to 34 minutes over 5,000 to 24,000 violations in the crowded
+  outline (77% of the core), and left 568 pins over and -0.747 ns before
+  the last clock pass. The stage was stopped after two hours in that pass
+  so that revision 1's sign-off could run; revision 2 has no sign-off
+  reading.
