@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] stage.tcl]
 source [file join $flow_dir .. .. tools layout.tcl]
 source [block_file eco.tcl]
 source [block_file last_eco.tcl]
+source [file join $flow_dir clock_pass.tcl]
 open_stage $build_dir 12_spares
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -57,6 +58,12 @@ proc weak_drivers {} {
     return $swaps
 }
 
+extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+
+# The spare flops' loads and scan wires on their hosts' leaves took two
+# leaves of revision 1 from under the last clock pass's aim to 0.26 ns at
+# ss (156 ps at tt in sign-off): their pins get a clock buffer as there.
+firm_clock_pins $clock_pin_slew $tap_reach
 extract_parasitics -exact -for_timing -ext_model_file $eco_rules
 set_max_transition $last_slew_aim [current_design]
 set swaps [weak_drivers]
