@@ -8,8 +8,9 @@ subsystem (north). Revision 2 cedes a full-length strip off the north edge
 to the tracker's object-memory bank. Both carry the cell name
 ``kittery_doa``, so either can take the block's place in the chip.
 
-Release 1.3 hands off a new layout of both revisions, made from a patched
-copy of release 1.1's RTL. The copy adds the EXTRA status bit (section 9)
+Release 1.3 is a new layout of both revisions, made from a patched copy of
+release 1.1's RTL; revision 1's layout is built and checked, and revision
+2's is not closed (README, status). The copy adds the EXTRA status bit (section 9)
 and the solver's wait for a pivot's write (design review, F1). Sign-off
 judges the layouts with the configurations ``signoff/kittery_doa.toml`` and
 ``signoff/kittery_doa_r2.toml``, which take the copy's design file. The
