@@ -77,7 +77,12 @@ t5  also long nets (over 500 um) held to 0.37 ns,     -0.015 ns, 2 pins    --
     4 rounds                                          over
 t6  also named cells: the inv_6 to inv_12, the        setup +0.038 ns,     shift stage stopped after two hours
     scan-lane ends' a31o_2 to a31o_4                  hold +0.068 ns, no   in its last clock pass (below)
-                                                      pin over (adopted)
+                                                      pin over; whole run:
+                                                      clocks fail
+t7  also clock pins over 0.235 ns at ss buffered      setup +0.038 ns,     --
+    as in the last clock pass                         hold +0.069 ns,
+                                                      clocks pass
+                                                      (adopted)
 === ================================================= ==================== =====================================
 
 - t1, revision 1: the router took the 870 um tree net
@@ -104,7 +109,23 @@ t6  also named cells: the inv_6 to inv_12, the        setup +0.038 ns,     shift
 - t6, revision 1: the last stage swapped 67 cells, kept one of its four
   rounds (ECO reading +0.033 ns, hold +0.041 ns) and left 12 pins over its
   0.40 ns aim, all on clock tree nets at 0.41 to 0.46 ns. Final DEF sha256
-  ``cdfa11c5...``.
+  ``cdfa11c5...``. Its whole sign-off run with the release bars (``make
+  signoff-kittery_doa``) passed lock, design, bench, size, coverage,
+  structure, grid, antenna, crossings, equiv, mutants, macros, parasitics,
+  electrical, slack, gatesim, placement, corners, exceptions, constrained,
+  sdc, routing, rtl and lvs, and failed clocks: 40 register clock pins at
+  156 ps against 150 ps at tt, on ``clknet_leaf_196_clk`` (23 pins) and
+  ``clknet_leaf_302_clk`` (17), each with two spare flops
+  (``spare_27``, ``spare_02``). The flow read 0.26 ns at ss there, over the
+  last clock pass's 0.235 ns, since the spares join the leaves after that
+  pass. The run was stopped after the lvs check, once t7 had passed.
+- A rule in the spare stage that kept spare flops off leaves over 0.21 ns
+  before the spares was tried first: both leaves read under it before the
+  spares and took them all the same, so it was dropped.
+- t7: the last stage buffers 75 register clock pins on 4 nets (6 groups)
+  and keeps one timing round (flow +0.032 ns). Sign-off (``--only
+  slack,electrical,clocks``): setup +0.038 ns, hold +0.069 ns, no pin over
+  a limit, clocks pass. Final DEF sha256 ``22e6b883...``.
 - Revision 2 (t3 flow, before the last stage existed): the ECO routed three
   clock nets again (1,434, 203 and 752 um for spans of 608, 48 and 233 um,
   to 878, 47 and 328 um). It started at -0.467 ns with 964 pins over its

@@ -67,5 +67,6 @@ r18,kittery_doa,patched copy t1 release 1.2 flow (87444 cells),sign-off slack an
 r18,kittery_doa,patched copy t3 long clock nets routed again (87444 cells),sign-off slack and electrical,func and shift,-0.016,-0.040,0.069,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa,patched copy t4 last repair stage (87444 cells),sign-off slack and electrical,func and shift,-0.017,-0.042,0.069,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa,patched copy t5 long nets held (87444 cells),sign-off slack and electrical,func and shift,-0.015,-0.037,0.069,,,,,r18_solver_mend_and_scan_enable.rst
-r18,kittery_doa,patched copy t6 named cells (87444 cells; adopted),sign-off slack and electrical,func and shift,0.038,0.000,0.068,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t6 named cells (87444 cells),sign-off slack and electrical,func and shift,0.038,0.000,0.068,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,patched copy t3 (87444 cells),routed ECO,flow,-0.182,-2.082,0.027,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t7 clock pins buffered in the last stage (87444 cells; adopted),sign-off slack electrical and clocks,func and shift,0.038,0.000,0.069,,,,,r18_solver_mend_and_scan_enable.rst
