@@ -138,3 +138,18 @@ t7  also clock pins over 0.235 ns at ss buffered      setup +0.038 ns,     --
   the last clock pass. The stage was stopped after two hours in that pass
   so that revision 1's sign-off could run; revision 2 has no sign-off
   reading.
+
+4. Whole sign-off and CI
+========================
+
+``make signoff-kittery_doa`` on t7's layout: lock, design, bench, size,
+coverage, structure, grid, antenna, crossings, equiv, mutants, macros,
+parasitics, electrical, slack, gatesim, placement, corners, power,
+exceptions, clocks, constrained, sdc, ir, routing, rtl and lvs passed in
+the first 2,962 s; the kit's DRC deck was still running after 55 minutes
+when this record was written, and faults and record had not ended. The
+project's own checks on t7 (scan shift, four-state, layout, outline, clock
+report, views, equivalence of every stage) all passed.
+
+``.ci/run`` on a clean clone of commit ``81305e8`` (the flow of t6, CI
+routing revision 1 alone) passed in 5,156 s.
