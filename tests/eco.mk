@@ -14,21 +14,25 @@ ECO_FILES  = $(filter-out build/%,$(shell git ls-files))
 
 # Patched copy
 # The copy is redone when the patch, a tracked file or this file changes
-# content, not for a new date alone.
+# content, not for a new date alone. It is made aside and then synced by
+# content, so that a file whose content stays never goes missing under a
+# run that reads the copy (a sign-off run reads its RTL and vectors).
 eco-source: $(ECO_DIR)/source.done
 
 $(ECO_DIR)/source.stamp: FORCE
 	@$(STAMP) $@ tests/eco.mk $(ECO_PATCH) $(ECO_FILES)
 
 $(ECO_DIR)/source.done: $(ECO_DIR)/source.stamp
-	rm -rf $(ECO_SRC) $@
-	mkdir -p $(ECO_SRC)
+	rm -rf $(ECO_DIR)/next $@
+	mkdir -p $(ECO_DIR)/next $(ECO_SRC)
 	@echo "copying $(words $(ECO_FILES)) tracked files to $(ECO_SRC)"
-	@tar -cf - $(ECO_FILES) | tar -xf - -C $(ECO_SRC)
-	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_DIR)/vectors.log
-	$(MAKE) -C $(ECO_SRC)/tests/unit/peak cases > $(ECO_DIR)/unit_cases.log
-	$(MAKE) -C $(ECO_SRC)/tests/unit/solver cases >> $(ECO_DIR)/unit_cases.log
+	@tar -cf - $(ECO_FILES) | tar -xf - -C $(ECO_DIR)/next
+	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_DIR)/next < $$patch || exit 1; done
+	python3 $(ECO_DIR)/next/tests/gen_cases.py > $(ECO_DIR)/vectors.log
+	$(MAKE) -C $(ECO_DIR)/next/tests/unit/peak cases > $(ECO_DIR)/unit_cases.log
+	$(MAKE) -C $(ECO_DIR)/next/tests/unit/solver cases >> $(ECO_DIR)/unit_cases.log
+	rsync -rlc --delete $(ECO_DIR)/next/ $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/next
 	touch $@
 
 # Design file for sign-off from the root, naming the copy's sources
