@@ -116,7 +116,7 @@ The findings and their state are listed in the following table.
      - Medium
      - Both sign-off configurations list three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
      - Faults check of both sign-off configurations
-     - closed for revision 1's layout: sign-off's slack check passes in the shift mode with scan_en free, setup and hold at every corner (run record r18); revision 2's layout not closed; closed for release 1.2 at commit fd62b47, where both whole sign-off runs of the metal change passed it, 3 of 3 (run record r16, section 5)
+     - pending the new layouts' sign-off; closed for release 1.2 at commit fd62b47, where both whole sign-off runs of the metal change passed it, 3 of 3 (run record r16, section 5)
    * - E3
      - Spare clusters fixed before placement change release 1.1's placement and routing, which revision 2 closed at +0.055 ns only after many trials.
      - High
@@ -140,4 +140,4 @@ The findings and their state are listed in the following table.
      - Medium
      - scan_en is free in the shift mode, timed at the tester's 40 ns with its 10.0 ns budget at both corners.
      - Sign-off slack in the shift mode
-     - pending the new layouts' sign-off
+     - revision 1: sign-off's slack check passes in the shift mode with scan_en free, setup and hold at every corner (run record r18); revision 2's layout not closed

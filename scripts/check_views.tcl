@@ -12,7 +12,7 @@
 source [file join [file dirname [info script]] def_pins.tcl]
 
 # Ports that functional mode holds at 0: scan_en and test_mode by the
-# constraints, and scan_out by its gate on scan_en
+# constraints, and scan_out by its gate on test_mode
 set held_ports {scan_en test_mode scan_out*}
 
 # Clocks, and the clock of each other port, first match
