@@ -116,13 +116,13 @@ The findings and their state are listed in the following table.
      - Medium
      - Both sign-off configurations list three faults on the new logic: the flag stuck at 0, the other set's flag, no clear at angle 0.
      - Faults check of both sign-off configurations
-     - pending the new layouts' sign-off; closed for release 1.2 at commit fd62b47, where both whole sign-off runs of the metal change passed it, 3 of 3 (run record r16, section 5)
+     - revision 1: its whole sign-off run passed the faults check, 4 of 4 with pivot_wait_early (run record r18); revision 2 pending; closed for release 1.2 at commit fd62b47, where both whole sign-off runs of the metal change passed it, 3 of 3 (run record r16, section 5)
    * - E3
      - Spare clusters fixed before placement change release 1.1's placement and routing, which revision 2 closed at +0.055 ns only after many trials.
      - High
      - The spares are a stage of their own on the routed layouts, in the free sites of decap and fill.
      - Whole sign-off of both revisions; timing before and after the spare stage in run record r16
-     - pending the new layouts' sign-off; closed for release 1.2 at commit fd62b47, where both bases with spares ended SIGNOFF PASS in whole runs with the release bars (run record r16), setup +0.108 and +0.054 ns against +0.109 and +0.055 ns before the spares
+     - revision 1's new layout with spares ended SIGNOFF PASS in a whole run with the release bars (run record r18); revision 2 pending; closed for release 1.2 at commit fd62b47, where both bases with spares ended SIGNOFF PASS in whole runs with the release bars (run record r16), setup +0.108 and +0.054 ns against +0.109 and +0.055 ns before the spares
    * - E4
      - The header bit is a constant 0 in release 1.1's RTL, so a metal change needs a set-full compare, set and clear logic for two flags and the header gating (about 25 gates with xor2 and mux2), not eight gates in one cluster. The report port's stream registers are on trk_clk, and every spare flop was a clk sink.
      - Medium
@@ -134,7 +134,7 @@ The findings and their state are listed in the following table.
      - High
      - S_PIVOT_WAIT holds until the pivot's write has reached its row's window shift.
      - Bench run numeric and the solver unit bench's case of that detection in the patched copy, both seen failing before the fix (report beat 55, case 72); the unit bench's check at each read of a shift; fault pivot_wait_early
-     - closed in RTL: the copy's twelve runs and solver unit bench pass (``make eco-function``), and sign-off's bench check passes on the copy (run record r18); revision 1 not yet signed off, revision 2's layout not closed
+     - closed in RTL: the copy's twelve runs and solver unit bench pass (``make eco-function``), and sign-off's bench check passes on the copy (run record r18); revision 1 signed off (SIGNOFF PASS, run record r18), revision 2's layout not closed
    * - F2
      - scan_en is timed in no sign-off mode: release 1.1's constraints fix it by case analysis in both modes, so no path from it to the scan flops' and clock gates' enables is checked.
      - Medium

@@ -142,14 +142,18 @@ t7  also clock pins over 0.235 ns at ss buffered      setup +0.038 ns,     --
 4. Whole sign-off and CI
 ========================
 
-``make signoff-kittery_doa`` on t7's layout: lock, design, bench, size,
-coverage, structure, grid, antenna, crossings, equiv, mutants, macros,
-parasitics, electrical, slack, gatesim, placement, corners, power,
-exceptions, clocks, constrained, sdc, ir, routing, rtl and lvs passed in
-the first 2,962 s; the kit's DRC deck was still running after 55 minutes
-when this record was written, and faults and record had not ended. The
-project's own checks on t7 (scan shift, four-state, layout, outline, clock
-report, views, equivalence of every stage) all passed.
+``make signoff-kittery_doa`` on t7's layout (final DEF sha256
+``22e6b883...``) ended SIGNOFF PASS: 31 checks passed, frozen, rebuilt and
+levels not applicable. An earlier run stopped in the DRC deck, and a second
+start failed its coverage check with the patched copy's RTL missing (a
+copy redone for a document change had removed the folder under the
+running check; the copy is now synced by content). The third, at commit
+``f93a82b``, took 6,100 s, of which the kit's DRC deck 3,170 s (from
+2,845 s to 6,016 s). Excerpt: the r18 sign-off report beside this record.
+Its figures: setup +0.038 ns, hold +0.069 ns, 215.88 mW, 126,760 timed
+endpoints, cell area 1.478 mm2, wire 6.716 m. The project's own checks on
+t7 (scan shift, four-state, layout, outline, clock report, views,
+equivalence of every stage) all passed.
 
 ``.ci/run`` on a clean clone of commit ``81305e8`` (the flow of t6, CI
 routing revision 1 alone) passed in 5,156 s.
