@@ -13,6 +13,9 @@
 # every net in full. With full extraction in the timing rounds too, the
 # first round lost 0.4 ns of setup and the later ones were undone.
 set eco_rounds       4
+# Kinds of net that the ECO first routes again alone where the router took
+# them far round (flow/lib/nets.tcl)
+set reroute_kinds    CLOCK
 set eco_hold_margin  0.02
 # Rounds in shift mode, for the limits that functional mode hides; two left
 # 27 pins over the aim, on wires that the router took up to twice their

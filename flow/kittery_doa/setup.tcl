@@ -78,6 +78,9 @@ set fill_cells      {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 set place_density   0.60
 set max_fanout      20
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+# Percent of the slew limit that the global route's repair keeps in hand
+# for what detailed routing and extraction add
+set route_slew_margin 0
 
 # Checks
 # Utilization that the layout check holds this revision's placement to

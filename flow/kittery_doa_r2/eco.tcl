@@ -13,6 +13,12 @@ set shift_eco_rounds 0
 
 # Useful skew and the last clock pass as in revision 1's settings
 
+# Signal nets too are routed again where the router took them far round:
+# 364 nets of the first routed layout of the patched copy ran over twice
+# their span plus 100 um (342 mm of wire, 331 of the 395 nets over the slew
+# aim), and routed again alone they took 138 mm (run record r18)
+set reroute_kinds {CLOCK SIGNAL}
+
 # Reset lines to the registers whose recovery the reset tree misses
 set reset_line_slack 0.5
 

@@ -20,3 +20,11 @@ set expected_use    0.57
 # paths crossed the die; 0.70 gives the placer revision 1's headroom over
 # the utilization (run record r13).
 set place_density   0.70
+
+# The routed wires of the shallower band read slews over the ECO's 0.42 ns
+# aim on long nets that the global route's repair had left just under
+# 0.5 ns. With a fifth of the limit in hand there, and the ECO's new route
+# of the nets taken far round, 503 pins were over the aim at the ECO's
+# start against 964, and its first round kept its limit repair (run record
+# r18)
+set route_slew_margin 20

@@ -26,22 +26,28 @@ proc net_half_perimeter {net} {
     return [microns [expr {$dx + $dy}]]
 }
 
-# Clock nets whose wire runs over ratio times their span plus slack um are
-# routed again alone, with every other net in place, and held near their span.
-proc reroute_long_clock_nets {ratio slack bottom_layer top_layer} {
+# Nets of the given kinds whose wire runs over ratio times their span plus
+# slack um are routed again alone, with every other net in place, and held
+# near their span.
+proc reroute_long_nets {ratio slack bottom_layer top_layer {kinds CLOCK}} {
     set long {}
+    set before 0
     foreach net [[block] getNets] {
         set wire [$net getWire]
-        if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+        if {[$net getSigType] ni $kinds || $wire eq "NULL"} {
             continue
         }
         set span [net_half_perimeter $net]
         set length [microns [$wire getLength]]
         if {$length > $ratio * $span + $slack} {
-            puts [format "clock net %s: %.0f um of wire for a span of %.0f um" [$net getName] $length $span]
+            if {[$net getSigType] eq "CLOCK"} {
+                puts [format "clock net %s: %.0f um of wire for a span of %.0f um" [$net getName] $length $span]
+            }
+            set before [expr {$before + $length}]
             lappend long $net
         }
     }
+    puts [format "nets routed round: %d, %.0f um of wire" [llength $long] $before]
     if {![llength $long]} {
         return
     }
@@ -52,7 +58,13 @@ proc reroute_long_clock_nets {ratio slack bottom_layer top_layer} {
     }
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    set after 0
     foreach net $long {
-        puts [format "clock net %s routed again: %.0f um" [$net getName] [microns [[$net getWire] getLength]]]
+        set length [microns [[$net getWire] getLength]]
+        set after [expr {$after + $length}]
+        if {[$net getSigType] eq "CLOCK"} {
+            puts [format "clock net %s routed again: %.0f um" [$net getName] $length]
+        }
     }
+    puts [format "nets routed round, routed again: %.0f um of wire" $after]
 }

@@ -13,9 +13,10 @@ set_propagated_clock [all_clocks]
 
 # In the crowded band the router once took an 870 um clock trunk 3.6 mm
 # round, and its buffers saw 1.1 ns of slew at ss; routed again alone, with
-# the other nets in place, it took 990 um.
+# the other nets in place, it took 990 um. The settings name the kinds of
+# net so routed again.
 lassign [split $signal_layers -] bottom_layer top_layer
-reroute_long_clock_nets 2.0 100 $bottom_layer $top_layer
+reroute_long_nets 2.0 100 $bottom_layer $top_layer $reroute_kinds
 
 # Sign-off's extraction reads slews on long nets up to a third above the
 # ECO's own, so the ECO repairs to a tighter limit than the specification's

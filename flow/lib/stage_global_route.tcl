@@ -41,7 +41,7 @@ report_placed_timing global_route_before_repair
 # routed again.
 global_route -start_incremental
 set_repair_limits
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
