@@ -157,3 +157,67 @@ equivalence of every stage) all passed.
 
 ``.ci/run`` on a clean clone of commit ``81305e8`` (the flow of t6, CI
 routing revision 1 alone) passed in 5,156 s.
+
+5. Revision 2: wires taken round
+================================
+
+Revision 2's first layout of the patched copy (section 3) reached the
+routed ECO with 964 pins over the 0.42 ns aim. Its global route was more
+crowded than revision 1's: 40,639 tracks over the adjusted capacity
+before repair and 53,910 after (revision 1: 27,597 and 34,070), with
+11,530 tracks over 115% and a peak of 149% near (1,835, 566) um, where
+solver lanes 1 and 3 lie in the band's west half. Read on the routed
+database (a probe session on ``9_detail_route.odb``, kit maximum RC
+rules), 890 pins on 395 nets were over the aim; 331 of those nets ran
+over 1.5 times their span, up to 9 times, and 97 spanned over 500 um. Over
+the whole layout 364 nets ran over twice their span plus 100 um, with
+342 mm of wire (revision 1: 217 nets). The router had taken them round
+the crowded band, as it took the clock trunk in t1; the ECO's limit repair
+then put its buffers along those detours, and its rounds lost 0.3 to
+1.3 ns of setup and were undone.
+
+Each trial below changed one thing against that layout and was judged at
+global route or at the routed ECO (the flow's own reading); trials ran in
+a scratch copy of the flow at 4 to 6 threads.
+
+===== ============================================ ======================================== ==================================================
+Trial Change                                       Global route                             Routed ECO
+===== ============================================ ======================================== ==================================================
+A     clock trunks not held in global route        40,639 tracks over before repair (same)  not run
+B     global route's repair keeps 20% of the slew  55,822 over after repair; setup -0.643   start -0.621 ns, 764 pins over; rounds 1, 2, 4
+      limit in hand                                ns                                       undone (limits cost 0.3 to 0.5 ns), round 3 kept
+                                                                                            at -0.238 ns, 759 pins
+C     placement aims at 0.85 of the routing        47,000 over, 1,996 over 115%, peak 135%; start -1.608 ns, 747 pins; rounds 2 and 3 kept,
+      capacity (-routability_target_rc_metric)     setup -1.577 ns, total -876 ns           limits to 7 pins, setup -1.604 ns
+D     the routed layout's 364 detoured nets routed not rerun                                342 mm of wire to 138 mm, pins over 890 to 549;
+      again alone (as the clock trunks)                                                     start -0.335 ns, 574 pins; rounds 1, 2, 4 undone
+                                                                                            on 17 or 18 routing violations, round 3 kept at
+                                                                                            -0.188 ns, 571 pins; stopped
+E     placement aims at 0.92                       50,450 over; setup -2.005 ns             not run
+B2    B and D together                             as B                                     407 nets, 361 mm of wire to 152 mm; start -0.644
+                                                                                            ns, 503 pins; rounds 1 to 3 kept (-0.330 ns and
+                                                                                            117 pins, -0.194 and 76, -0.194 and 74); after the
+                                                                                            skew passes -0.051 ns, hold +0.031 ns, 69 pins
+===== ============================================ ======================================== ==================================================
+
+- A's global route equals the first layout's: holding the trunks did not
+  make the crowding.
+- C relieved the crowding, and its ECO then repaired the limits without
+  losing setup, but the placement cost 1.1 ns of setup at global route
+  that no round won back; E, between C and the first layout, lost more.
+  Placement aims were not taken further.
+- B alone put more buffers on long nets at global route but left the
+  detours; D alone took the detours out, but the limit rounds' new wires
+  broke rules that the router could not clear in the crowded band.
+- B2 is adopted: ``route_slew_margin`` 20 in revision 2's settings and
+  ``reroute_kinds`` ``{CLOCK SIGNAL}`` in its ECO settings; revision 1
+  keeps 0 and clock nets alone, so that its signed-off layout is what the
+  flow makes: revision 1 laid out again from the floorplan by the flow of
+  commit ``790d629`` (at 3 threads) gave the final DEF ``22e6b883...``
+  byte for byte.
+- The layouts repeat across thread counts up to global and detailed
+  route (revision 2's ``8_global_route.def`` and ``9_detail_route.def`` at
+  5 and 6 threads equal those at 7), but not through the routed ECO: B2's
+  ``10_eco.def`` at 6 threads differs from the flow's at 7 (its antenna
+  diodes and new cells), though every round read the same figures. The
+  figures below are those of the flow at 7 threads.
