@@ -77,6 +77,45 @@ set_max_transition $eco_slew_aim [current_design]
 # extraction, hold as before
 set eco_repair_options [list -setup_margin $last_setup_margin -all_gains]
 eco_round $last_eco_rounds {}
+
+# Hold in the shift mode at the scan outputs, which functional mode holds
+# constant: the last clock pass moved revision 2's launch registers of
+# scan_out[1] early, and the shift stage read -0.016 ns of hold there at
+# the fast corner. A port whose hold is under the scan margin gets delay
+# cells ahead of the buffer that drives it.
+proc pad_port_holds {margin cell delay} {
+    set pads {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+        set port [get_full_name [get_property $path endpoint]]
+        if {![string match scan_out* $port]} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction==output"] 0]
+        set pin [get_full_name [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]]
+        dict set pads $pin [expr {min(2, int(ceil(($margin - [get_property $path slack]) / $delay)))}]
+    }
+    puts "pad_port_holds: [dict size $pads] scan outputs under $margin ns: [dict keys $pads]"
+    if {![dict size $pads]} return
+    edit_routed {
+        set nets {}
+        dict for {pin count} $pads {
+            lassign [pin_location [get_pins $pin]] x y
+            for {set i 0} {$i < $count} {incr i} {
+                lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+                insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name hold_pad -net_name hold_pad_net
+            }
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+        lsort -unique $nets
+    }
+}
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+pad_port_holds $scan_hold_margin sky130_fd_sc_hd__clkdlybuf4s50_1 0.2
+report_placed_timing last_eco_shift
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_parasitics -exact -for_timing -ext_model_file $eco_rules
 report_placed_timing last_eco
 report_check_types -max_slew -max_capacitance -violators
 
