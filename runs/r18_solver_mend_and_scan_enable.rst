@@ -221,3 +221,45 @@ B2    B and D together                             as B                         
   ``10_eco.def`` at 6 threads differs from the flow's at 7 (its antenna
   diodes and new cells), though every round read the same figures. The
   figures below are those of the flow at 7 threads.
+
+6. Revision 2: the adopted flow through sign-off
+================================================
+
+``make`` laid out revision 2 from the floorplan with the flow of commit
+``b04bfca`` (B2's settings, and the last stage's hold pads at the scan
+outputs) at 7 threads in 2 hours 46 minutes, most of it in the shift
+stage's detailed routes (12 to 14 minutes each in the crowded band).
+
+- Routed ECO (the same figures as B2): start -0.644 ns and 503 pins over
+  the 0.42 ns aim; after its rounds and the skew passes -0.051 ns, hold
+  +0.031 ns, 69 pins.
+- Shift stage: 8 scan-output buffers, 2 drivers resized, 19 loads split
+  on 24 nets; 58 pins over the aim after; the last clock pass buffered 6
+  clock pins and gave 27 leaf nets a skew buffer; its rounds ended at
+  +0.006 ns in the functional mode, and the shift mode read -0.016 ns of
+  hold at ``scan_out[1]`` (fast corner), whose launch registers the pass
+  had moved early.
+- Last stage: 60 drivers resized, four rounds kept (+0.087 ns, 74 pins
+  over the aim), 3 scan outputs padded for hold; the flow then read setup
+  +0.057 ns in the functional mode and hold +0.028 ns in the shift mode,
+  and 21 pins over the 0.5 ns limit.
+- Final DEF sha256 ``78783110...``. Project checks on it: layout and
+  outline (utilization 54.0% against 57% placed), pins against revision 1
+  (67 north pins 54.40 um south), scan shift (8 chains of 2,655 to 2,660
+  flops), four-state and views all pass.
+- Whole sign-off run (``make signoff-kittery_doa_r2``): slack passes at
+  every corner and mode (setup +0.123 ns at ss, hold +0.025 ns at ff),
+  electrical fails with 33 pins over the 0.5 ns slew limit at ss (2 at
+  tt). Leaving out the SRAM address pins, which sign-off holds to the
+  SDC's limit, they are split buffers' nets that the shift stage's edits
+  routed 1.2 to 1.3 mm for spans of 236 to 301 um (0.73 to 0.95 ns), and
+  clock trunks of ``clkbuf_16`` on 1.3 to 1.5 mm of wire for spans of 744
+  to 963 um (0.51 to 0.63 ns). The flow's own reading at the end of the
+  last stage had the same pins over the limit (0.97 ns for 0.95 at
+  ``u_solver.lanes[0].u_lane._08866_/B1``): the stage's resizing leaves
+  clock buffers alone, and sizing does not shorten a detour.
+
+Fix: the last stage first routes again alone the nets over twice their
+span plus 100 um and the clock trunks (up to 8 pins) over 1.3 times their
+span plus 50 um, where the revision's settings ask for it (revision 2;
+revision 1 asks for neither, so its layout stays as signed off).
