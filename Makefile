@@ -102,7 +102,7 @@ $(BUILD)/$(1)/spares.stamp: FORCE
 
 $(BUILD)/$(1)/last_eco.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl flow/kittery_doa/last_eco.tcl flow/$(1)/last_eco.tcl) \
-	    flow/lib/stage_last_eco.tcl flow/lib/clock_pass.tcl flow/lib/fill.tcl tools/layout.tcl
+	    flow/lib/stage_last_eco.tcl flow/lib/clock_pass.tcl flow/lib/nets.tcl flow/lib/fill.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/final.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py

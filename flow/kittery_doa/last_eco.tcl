@@ -15,6 +15,11 @@ set eco_slew_aim      0.42
 set last_setup_margin 0.08
 set last_eco_rounds   4
 
+# Kinds of net routed again alone at the start of the stage: none here
+set last_reroute_kinds {}
+set last_clock_reroute 0
+set last_clock_ratio   1.3
+
 # Cells that sign-off reads as too weak where this extraction does not, by
 # name (run record r18): an inv_6 on 662 um of wire that sign-off read at
 # 0.54 ns and this extraction at 0.06 ns, and the a31o ahead of three

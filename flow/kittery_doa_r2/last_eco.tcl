@@ -6,3 +6,11 @@ source [file join [file dirname [info script]] .. kittery_doa last_eco.tcl]
 
 # Revision 1's cells by name are not this layout's
 set last_resizes {}
+
+# The whole sign-off run of the first layout of this flow read 33 pins over
+# the slew limit at ss (run record r18): split buffers' nets that the
+# shift stage's edits routed four to six times their span (0.76 ns), and
+# clock trunks of clkbuf_16 on 1.3 to 1.5 mm of wire for spans of 744 to
+# 963 um (0.59 to 0.63 ns). Both are routed again alone first.
+set last_reroute_kinds {CLOCK SIGNAL}
+set last_clock_reroute 1

@@ -7,11 +7,43 @@ source [file join $flow_dir .. .. tools layout.tcl]
 source [block_file eco.tcl]
 source [block_file last_eco.tcl]
 source [file join $flow_dir clock_pass.tcl]
+source [file join $flow_dir nets.tcl]
 open_stage $build_dir 12_spares
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Nets that the later stages' edits left taken round are routed again
+# alone first, where the settings name their kinds, and so are clock
+# trunks (up to 8 pins) over a tighter ratio of their span. A leaf net's
+# tree runs well over its span, so leaves are left out.
+lassign [split $signal_layers -] bottom_layer top_layer
+reroute_long_nets 2.0 100 $bottom_layer $top_layer $last_reroute_kinds
+if {$last_clock_reroute} {
+    set trunks {}
+    foreach net [[block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "CLOCK" || $wire eq "NULL" || [$net getITermCount] > 8} continue
+        set span [net_half_perimeter $net]
+        if {[microns [$wire getLength]] > $last_clock_ratio * $span + 50} {
+            puts [format "clock trunk %s: %.0f um of wire for a span of %.0f um" [$net getName] [microns [$wire getLength]] $span]
+            lappend trunks $net
+        }
+    }
+    if {[llength $trunks]} {
+        global_route -start_incremental
+        foreach net $trunks {
+            set_net_routing -max_length [expr {1.2 * [net_half_perimeter $net] + 20}] [get_nets [$net getName]]
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+        foreach net $trunks {
+            puts [format "clock trunk %s routed again: %.0f um" [$net getName] [microns [[$net getWire] getLength]]]
+        }
+    }
+}
 
 # Pins over the aim on the full extraction, and pins of long nets over the
 # long nets' aim, since sign-off reads those up to a third higher
