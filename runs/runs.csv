@@ -70,3 +70,10 @@ r18,kittery_doa,patched copy t5 long nets held (87444 cells),sign-off slack and 
 r18,kittery_doa,patched copy t6 named cells (87444 cells),sign-off slack and electrical,func and shift,0.038,0.000,0.068,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,patched copy t3 (87444 cells),routed ECO,flow,-0.182,-2.082,0.027,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa,patched copy t7 clock pins buffered in the last stage (87444 cells; adopted),sign-off slack electrical and clocks,func and shift,0.038,0.000,0.069,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa,patched copy t7 (87444 cells),sign-off release,func and shift,0.038,0.000,0.069,,,0,1478300,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,patched copy first flow (87444 cells),global route,flow,-0.438,,0.064,,53910,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial C placement aim 0.85 (87444 cells),global route,flow,-1.577,-876.196,0.044,,47000,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial E placement aim 0.92 (87444 cells),global route,flow,-2.005,,0.032,,50450,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial B global route slew margin 20 (87444 cells),global route,flow,-0.643,,0.073,,55822,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial B2 slew margin and detoured nets routed again (87444 cells),routed ECO,flow,-0.051,-0.077,0.031,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,adopted flow b04bfca (87444 cells),sign-off release (electrical fails),func and shift,0.123,,0.025,,,,,r18_solver_mend_and_scan_enable.rst
