@@ -19,6 +19,8 @@ set last_eco_rounds   4
 set last_reroute_kinds {}
 set last_clock_reroute 0
 set last_clock_ratio   1.3
+# Clock trunks split where a load's slew is over this aim: none here
+set last_trunk_slew  {}
 
 # Cells that sign-off reads as too weak where this extraction does not, by
 # name (run record r18): an inv_6 on 662 um of wire that sign-off read at

@@ -97,6 +97,57 @@ extract_parasitics -exact -for_timing -ext_model_file $eco_rules
 # ss (156 ps at tt in sign-off): their pins get a clock buffer as there.
 firm_clock_pins $clock_pin_slew $tap_reach
 extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+
+# Clock trunks (up to 8 pins) whose slew at a load is over the settings'
+# aim: the loads beyond half the farthest load's distance from the driver
+# get a clock buffer of drive 16 halfway to their centre. Sizing cannot
+# help there, since the trunks' drivers are of drive 16 already.
+proc split_clock_trunks {aim} {
+    set cuts {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getITermCount] > 8 || [$net getWire] eq "NULL"} continue
+        set name [string map {[ \\[ ] \\]} [$net getName]]
+        set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] 0]
+        set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]
+        if {$driver eq "" || [llength $loads] < 1} continue
+        set worst 0.0
+        foreach load $loads {
+            set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+        if {$worst <= $aim} continue
+        lassign [pin_location $driver] x0 y0
+        set far 0.0
+        foreach load $loads {
+            lassign [pin_location $load] x y
+            set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+        }
+        set group {}
+        foreach load $loads {
+            lassign [pin_location $load] x y
+            if {abs($x - $x0) + abs($y - $y0) >= $far / 2} {
+                lappend group [get_full_name $load]
+            }
+        }
+        lassign [centre_of $group] x y
+        lappend cuts [list $group [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]]
+        puts [format "split_clock_trunks: %s at %.3f ns, %d of %d loads" [$net getName] $worst [llength $group] [llength $loads]]
+    }
+    if {![llength $cuts]} return
+    edit_routed {
+        set nets {}
+        foreach cut $cuts {
+            lassign $cut group x y
+            lappend nets [get_full_name [get_nets -of_objects [get_pins [lindex $group 0]]]]
+            set buffer [insert_buffer -load_pins [get_pins $group] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -location [list $x $y] -buffer_name trunk_split -net_name trunk_split_net]
+            lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+        }
+        lsort -unique $nets
+    }
+}
+if {$last_trunk_slew ne ""} {
+    split_clock_trunks $last_trunk_slew
+}
 set_max_transition $last_slew_aim [current_design]
 set swaps [weak_drivers]
 foreach {name master} $last_resizes {
