@@ -259,7 +259,16 @@ stage's detailed routes (12 to 14 minutes each in the crowded band).
   ``u_solver.lanes[0].u_lane._08866_/B1``): the stage's resizing leaves
   clock buffers alone, and sizing does not shorten a detour.
 
-Fix: the last stage first routes again alone the nets over twice their
-span plus 100 um and the clock trunks (up to 8 pins) over 1.3 times their
-span plus 50 um, where the revision's settings ask for it (revision 2;
-revision 1 asks for neither, so its layout stays as signed off).
+Fix, tried on the same spare-stage database in a scratch copy of the flow
+at 7 threads (the revision's settings ask for it; revision 1 asks for
+none of it, and its layout stays byte for byte as signed off):
+
+- L: the last stage first routes again alone the 28 nets over twice their
+  span plus 100 um (23.8 mm of wire to 10.7 mm) and the 24 clock trunks
+  of up to 8 pins over 1.3 times their span plus 50 um. The trunks kept
+  or grew their wire (``clknet_0_u_basis__00001_`` 1,469 to 970 um, but
+  ``clknet_18_5_0_clk`` 1,379 to 1,409 um and ``clknet_2_0_0_clk`` 1,242
+  to 1,662 um). Stopped.
+- M: the signal nets as in L, then each trunk whose flow reading at a
+  load is over 0.45 ns gets a ``clkbuf_16`` halfway to its far loads: 6
+  trunks (0.467 to 0.601 ns).
