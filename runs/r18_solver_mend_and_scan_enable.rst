@@ -247,10 +247,14 @@ stage's detailed routes (12 to 14 minutes each in the crowded band).
   outline (utilization 54.0% against 57% placed), pins against revision 1
   (67 north pins 54.40 um south), scan shift (8 chains of 2,655 to 2,660
   flops), four-state and views all pass.
-- Whole sign-off run (``make signoff-kittery_doa_r2``): slack passes at
-  every corner and mode (setup +0.123 ns at ss, hold +0.025 ns at ff),
-  electrical fails with 33 pins over the 0.5 ns slew limit at ss (2 at
-  tt). Leaving out the SRAM address pins, which sign-off holds to the
+- Whole sign-off run (``make signoff-kittery_doa_r2``, 6,700 s): SIGNOFF
+  FAIL with 29 checks passed (drc, lvs, routing, clocks, faults and the
+  rest) and two failed. Record: ``runs/signoff.csv`` holds release 1.2's
+  revision 2 figures (timed endpoints 103,990 against 125,600, exceptions
+  14 against 13). Slack passes at every corner and mode (setup +0.123 ns
+  at ss, hold +0.025 ns at ff); electrical fails with 33 pins over the
+  0.5 ns slew limit at ss (2 at tt). Excerpt: the second part of the r18
+  sign-off report. Leaving out the SRAM address pins, which sign-off holds to the
   SDC's limit, they are split buffers' nets that the shift stage's edits
   routed 1.2 to 1.3 mm for spans of 236 to 301 um (0.73 to 0.95 ns), and
   clock trunks of ``clkbuf_16`` on 1.3 to 1.5 mm of wire for spans of 744
