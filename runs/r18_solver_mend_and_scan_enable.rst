@@ -247,7 +247,7 @@ stage's detailed routes (12 to 14 minutes each in the crowded band).
   outline (utilization 54.0% against 57% placed), pins against revision 1
   (67 north pins 54.40 um south), scan shift (8 chains of 2,655 to 2,660
   flops), four-state and views all pass.
-- Whole sign-off run (``make signoff-kittery_doa_r2``, 6,700 s): SIGNOFF
+- Whole sign-off run (``make signoff-kittery_doa_r2``, about 5,650 s): SIGNOFF
   FAIL with 29 checks passed (drc, lvs, routing, clocks, faults and the
   rest) and two failed. Record: ``runs/signoff.csv`` holds release 1.2's
   revision 2 figures (timed endpoints 103,990 against 125,600, exceptions
