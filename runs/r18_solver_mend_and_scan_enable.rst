@@ -276,3 +276,11 @@ none of it, and its layout stays byte for byte as signed off):
 - M: the signal nets as in L, then each trunk whose flow reading at a
   load is over 0.45 ns gets a ``clkbuf_16`` halfway to its far loads: 6
   trunks (0.467 to 0.601 ns).
+  The split delayed the far loads' clocks: the stage's rounds started at
+  -0.663 ns of setup and hold -0.201 ns, and ended at -0.384 ns (total
+  -44.8 ns), hold +0.021 ns, 38 pins over the aim. Not taken.
+
+Revision 2's settings therefore leave the last stage as it was at
+``b04bfca``. The trunks need buffers whose delay the other branches of
+the same tree match, which belongs before the last clock pass; that was
+not done in r18.
