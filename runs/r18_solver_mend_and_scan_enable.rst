@@ -284,3 +284,54 @@ Revision 2's settings therefore leave the last stage as it was at
 ``b04bfca``. The trunks need buffers whose delay the other branches of
 the same tree match, which belongs before the last clock pass; that was
 not done in r18.
+
+7. Revision 2: the slew misses by kind
+=======================================
+
+``signoff run --only electrical`` on the layout of ``b04bfca``'s flow
+(final DEF ``78783110...``) listed the same 33 pins over 0.5 ns in both
+modes at ss. Leaving out the SRAM address pins, which sign-off holds to
+the SDC's limit:
+
+- 4 pins on the nets of two split buffers, routed 1,229 and 1,335 um for
+  spans of 289 and 236 um (0.733 to 0.954 ns);
+- 25 pins on 5 clock trunks. Every pin of a trunk reads within 15 ps of
+  its driver's output, so the slew is the driver's own at its load, not
+  the wire's: ``clkbuf_0_u_basis__00001_`` (``clkbuf_16``) drives
+  0.395 pF, 0.379 pF of it wire on 1,470 um for a span of 922 um
+  (0.627 ns at sign-off, 0.598 ns in the flow's extraction);
+- 4 pins on two nets that the last stage's sizing leaves out: an inv_12
+  (``rebuffer175909``) on 943 um, which sign-off read at 0.583 ns at its
+  loads and the flow's extraction under the stage's long-net aim of
+  0.37 ns, and a clkbuf_4 (``rebuffer180366``) on 432 um, 0.555 ns; the
+  stage sizes only buffers and inverters of the kinds buf and inv.
+
+The last stage now takes, where the settings ask for it (revision 2):
+
+- the signal nets over the ECO's 0.42 ns aim that run over twice their
+  span plus 100 um, routed again alone and held under that length;
+- a copy of each clock trunk's driver (up to 8 pins, slew over 0.42 ns at
+  a load), beside it on the same input, for the loads on one side of the
+  trunk; a trunk driven by a weaker clock buffer gets drive 16. Unlike
+  trial M's buffer halfway, a copy puts no stage on the way to the far
+  loads, and each half of the trunk's load sees about half the wire;
+- the two drivers above by name (inv_16, clkbuf_8).
+
+Revision 1 asks for none of it: laid out again from its spare stage by
+this flow, its final DEF is ``22e6b883...`` byte for byte.
+
+Trials, from the spare stage's database of ``b04bfca``'s layout at 7
+threads:
+
+- N: the 28 signal nets over twice their span plus 100 um (not only the
+  slow ones) routed again alone, held to 1.5 times their span: 23.8 mm of
+  wire to 10.7 mm, but 8 shorts were left near (2,455, 740) um, at the
+  east edge of a 1 kbyte SRAM, and the next route (one cell resized)
+  ran 34 passes between 5 and 25 violations. Stopped.
+- N2: only the 4 slow nets of those (5,073 um to 1,536 um), held to 1.5
+  times their span: the same 8 shorts at the same place. Stopped in the
+  next route.
+- N3: held under twice their span plus 100 um: the same routes and the
+  same 8 shorts. That spot has had shorts since the shift stage: the
+  spare stage's database holds 4 there, which b04bfca's last stage
+  cleared in its later routes. N3 went on.

@@ -77,3 +77,5 @@ r18,kittery_doa_r2,trial E placement aim 0.92 (87444 cells),global route,flow,-2
 r18,kittery_doa_r2,trial B global route slew margin 20 (87444 cells),global route,flow,-0.643,,0.073,,55822,not routed,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,trial B2 slew margin and detoured nets routed again (87444 cells),routed ECO,flow,-0.051,-0.077,0.031,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,adopted flow b04bfca (87444 cells),sign-off release (electrical fails),func and shift,0.123,,0.025,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial N 28 detoured nets routed again in the last stage (87444 cells),last stage (stopped),flow,,,,,,8 shorts left,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial N2 4 slow detoured nets held to 1.5 times their span (87444 cells),last stage (stopped),flow,,,,,,8 shorts left,,r18_solver_mend_and_scan_enable.rst

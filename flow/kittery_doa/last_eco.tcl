@@ -17,9 +17,8 @@ set last_eco_rounds   4
 
 # Kinds of net routed again alone at the start of the stage: none here
 set last_reroute_kinds {}
-set last_clock_reroute 0
-set last_clock_ratio   1.3
-# Clock trunks split where a load's slew is over this aim: none here
+# Clock trunks whose drivers get a copy where a load's slew is over this
+# aim: none here
 set last_trunk_slew  {}
 
 # Cells that sign-off reads as too weak where this extraction does not, by

@@ -14,37 +14,6 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Nets that the later stages' edits left taken round are routed again
-# alone first, where the settings name their kinds, and so are clock
-# trunks (up to 8 pins) over a tighter ratio of their span. A leaf net's
-# tree runs well over its span, so leaves are left out.
-lassign [split $signal_layers -] bottom_layer top_layer
-reroute_long_nets 2.0 100 $bottom_layer $top_layer $last_reroute_kinds
-if {$last_clock_reroute} {
-    set trunks {}
-    foreach net [[block] getNets] {
-        set wire [$net getWire]
-        if {[$net getSigType] ne "CLOCK" || $wire eq "NULL" || [$net getITermCount] > 8} continue
-        set span [net_half_perimeter $net]
-        if {[microns [$wire getLength]] > $last_clock_ratio * $span + 50} {
-            puts [format "clock trunk %s: %.0f um of wire for a span of %.0f um" [$net getName] [microns [$wire getLength]] $span]
-            lappend trunks $net
-        }
-    }
-    if {[llength $trunks]} {
-        global_route -start_incremental
-        foreach net $trunks {
-            set_net_routing -max_length [expr {1.2 * [net_half_perimeter $net] + 20}] [get_nets [$net getName]]
-            odb::dbWire_destroy [$net getWire]
-        }
-        global_route -end_incremental
-        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
-        foreach net $trunks {
-            puts [format "clock trunk %s routed again: %.0f um" [$net getName] [microns [[$net getWire] getLength]]]
-        }
-    }
-}
-
 # Pins over the aim on the full extraction, and pins of long nets over the
 # long nets' aim, since sign-off reads those up to a third higher
 proc slow_pins {} {
@@ -92,6 +61,46 @@ proc weak_drivers {} {
 
 extract_parasitics -exact -for_timing -ext_model_file $eco_rules
 
+# Nets of the kinds that the settings name, over the ECO's slew aim, whose
+# wire runs over twice their span plus 100 um are routed again alone, with
+# every other net in place, and held under that length. Revision 2's
+# nets so taken round left shorts in the crowded band that the next routes
+# did not clear when routed again all at once (28 nets), or held to 1.5
+# times their span (4 nets; run record r18).
+proc reroute_slow_nets {kinds} {
+    global eco_slew_aim signal_layers eco_rules
+    if {![llength $kinds]} return
+    lassign [split $signal_layers -] bottom_layer top_layer
+    set_max_transition $eco_slew_aim [current_design]
+    set nets {}
+    foreach pin [limit_violators max_slew] {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        set wire [$net getWire]
+        if {[$net getSigType] ni $kinds || $wire eq "NULL"} continue
+        set span [net_half_perimeter $net]
+        if {[microns [$wire getLength]] > 2.0 * $span + 100} {
+            dict set nets [$net getName] $span
+        }
+    }
+    dict for {name span} $nets {
+        puts [format "reroute_slow_nets: %s, %.0f um of wire for a span of %.0f um" $name \
+            [microns [[[[block] findNet $name] getWire] getLength]] $span]
+    }
+    if {![dict size $nets]} return
+    global_route -start_incremental
+    dict for {name span} $nets {
+        set_net_routing -max_length [expr {2.0 * $span + 100}] [get_nets [string map {[ \\[ ] \\]} $name]]
+        odb::dbWire_destroy [[[block] findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    dict for {name span} $nets {
+        puts [format "reroute_slow_nets: %s routed again, %.0f um" $name [microns [[[[block] findNet $name] getWire] getLength]]]
+    }
+    extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+}
+reroute_slow_nets $last_reroute_kinds
+
 # The spare flops' loads and scan wires on their hosts' leaves took two
 # leaves of revision 1 from under the last clock pass's aim to 0.26 ns at
 # ss (156 ps at tt in sign-off): their pins get a clock buffer as there.
@@ -99,11 +108,19 @@ firm_clock_pins $clock_pin_slew $tap_reach
 extract_parasitics -exact -for_timing -ext_model_file $eco_rules
 
 # Clock trunks (up to 8 pins) whose slew at a load is over the settings'
-# aim: the loads beyond half the farthest load's distance from the driver
-# get a clock buffer of drive 16 halfway to their centre. Sizing cannot
-# help there, since the trunks' drivers are of drive 16 already.
-proc split_clock_trunks {aim} {
-    set cuts {}
+# aim: a trunk of drive 16 gets a copy of its driver beside it, on the same
+# input, which takes the loads on one side; a weaker driver is made drive
+# 16. Either halves the load on a driver without a stage more on the way
+# to the far loads, so the branches below keep their place in the tree.
+proc span_of {points} {
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc clone_clock_trunks {aim} {
+    set clones {}
+    set swaps {}
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getITermCount] > 8 || [$net getWire] eq "NULL"} continue
         set name [string map {[ \\[ ] \\]} [$net getName]]
@@ -115,38 +132,68 @@ proc split_clock_trunks {aim} {
             set worst [expr {max($worst, [get_property $load slew_max])}]
         }
         if {$worst <= $aim} continue
-        lassign [pin_location $driver] x0 y0
-        set far 0.0
-        foreach load $loads {
-            lassign [pin_location $load] x y
-            set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} $master -> strength] && $strength < 16} {
+            puts [format "clone_clock_trunks: %s at %.3f ns, %s made drive 16" [$net getName] $worst [$inst getName]]
+            dict set swaps [$inst getName] sky130_fd_sc_hd__clkbuf_16
+            continue
         }
-        set group {}
-        foreach load $loads {
-            lassign [pin_location $load] x y
-            if {abs($x - $x0) + abs($y - $y0) >= $far / 2} {
-                lappend group [get_full_name $load]
+        if {$master ne "sky130_fd_sc_hd__clkbuf_16" || [llength $loads] < 2} {
+            puts [format "clone_clock_trunks: %s at %.3f ns left, driven by %s" [$net getName] $worst $master]
+            continue
+        }
+        # The loads in order along the wider side of the net, cut where the
+        # larger of the two halves' spans (each with the driver) is least
+        set here [pin_location $driver]
+        set points [lmap load $loads {pin_location $load}]
+        set axis [expr {[span_of [lmap p $points {list [lindex $p 0] 0}]] >= [span_of [lmap p $points {list 0 [lindex $p 1]}]] ? 0 : 1}]
+        set order [lsort -real -indices [lmap p $points {lindex $p $axis}]]
+        set best {}
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            set near [lmap i [lrange $order 0 [expr {$k - 1}]] {lindex $points $i}]
+            set far  [lmap i [lrange $order $k end] {lindex $points $i}]
+            set cost [expr {max([span_of [concat [list $here] $near]], [span_of [concat [list $here] $far]])}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost [lmap i [lrange $order $k end] {
+                    set load [lindex $loads $i]
+                    list [get_full_name [get_cells -of_objects $load]] [get_property $load lib_pin_name]
+                }]]
             }
         }
-        lassign [centre_of $group] x y
-        lappend cuts [list $group [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]]
-        puts [format "split_clock_trunks: %s at %.3f ns, %d of %d loads" [$net getName] $worst [llength $group] [llength $loads]]
+        lappend clones [list [$net getName] [$inst getName] [lindex $best 1]]
+        puts [format "clone_clock_trunks: %s at %.3f ns, %d of %d loads to a copy of %s" \
+            [$net getName] $worst [llength [lindex $best 1]] [llength $loads] [$inst getName]]
     }
-    if {![llength $cuts]} return
+    resize_routed $swaps
+    if {![llength $clones]} return
     edit_routed {
         set nets {}
-        foreach cut $cuts {
-            lassign $cut group x y
-            lappend nets [get_full_name [get_nets -of_objects [get_pins [lindex $group 0]]]]
-            set buffer [insert_buffer -load_pins [get_pins $group] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-                -location [list $x $y] -buffer_name trunk_split -net_name trunk_split_net]
-            lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+        foreach clone $clones {
+            lassign $clone name driver group
+            set inst [[block] findInst $driver]
+            set copy [odb::dbInst_create [block] [$inst getMaster] ${driver}_copy]
+            lassign [$inst getLocation] x y
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            set input [[$inst findITerm A] getNet]
+            [$copy findITerm A] connect $input
+            set net [odb::dbNet_create [block] ${name}_copy]
+            $net setSigType CLOCK
+            [$copy findITerm X] connect $net
+            foreach pin $group {
+                lassign $pin load_inst load_pin
+                set iterm [[[block] findInst $load_inst] findITerm $load_pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend nets [$input getName] $name ${name}_copy
         }
         lsort -unique $nets
     }
 }
 if {$last_trunk_slew ne ""} {
-    split_clock_trunks $last_trunk_slew
+    clone_clock_trunks $last_trunk_slew
 }
 set_max_transition $last_slew_aim [current_design]
 set swaps [weak_drivers]
