@@ -331,7 +331,47 @@ threads:
 - N2: only the 4 slow nets of those (5,073 um to 1,536 um), held to 1.5
   times their span: the same 8 shorts at the same place. Stopped in the
   next route.
-- N3: held under twice their span plus 100 um: the same routes and the
-  same 8 shorts. That spot has had shorts since the shift stage: the
-  spare stage's database holds 4 there, which b04bfca's last stage
-  cleared in its later routes. N3 went on.
+- N3 (this flow, but for the wording of one comment): held under twice
+  their span plus 100 um, the 4 nets took the same routes (5,073 um to
+  1,536 um) and left the same 8 shorts. N3 went on.
+
+The spot is the south-east corner of the SRAM ``u_cov_im`` (its east edge
+at x = 2,455.76 um, its south edge at y = 742.6 um), where nets between
+the band and the north-east bay turn round the macro. It has had shorts
+since the shift stage: router DRC in a box round it on the spare stage's
+database reads 4 (on met1, met2 and met4, between 7 nets, two of them on
+``split_net220228``), which the last stage of ``b04bfca``'s flow cleared in
+its later routes. In N3 every route after the first carried 3 to 7 of
+them and took 8 to 20 minutes (the resize of 62 drivers 1,168 s; the first
+repair round's routes 465, 1,234, 1,028 and 950 s).
+
+N3 went through the stage and the final stage (final DEF sha256
+``16e0463f...``, in a scratch folder; not the build's):
+
+- the 4 slow nets routed again (5,073 um to 1,536 um); 6 trunks got a
+  copy of their driver (``clknet_0_u_solver__03499_``,
+  ``clknet_0_u_basis__00001_``, ``clknet_5_2_0_u_solver__03499_``,
+  ``clknet_5_5_0_u_solver__03499_``, ``clknet_18_5_0_clk``,
+  ``clknet_19_3_0_clk``; 0.437 to 0.603 ns before) and one trunk's
+  ``clkbuf_8`` became ``clkbuf_16``; 62 drivers were sized, the two by
+  name among them;
+- the repair rounds started at -0.288 ns of setup (total -18.5 ns), hold
+  +0.005 ns, 48 pins over the 0.42 ns aim; rounds 1, 2 and 4 were kept,
+  round 3 undone on routing violations; they ended at -0.201 ns (total
+  -0.98 ns), hold +0.024 ns, 29 pins over the aim; one scan output was
+  padded for hold;
+- the flow's reading at the end: setup -0.211 ns in the functional mode,
+  hold +0.024 ns, 2 pins over the 0.5 ns limit (0.57 ns, two loads of one
+  net in solver lane 0). The worst path ends at
+  ``u_solver.lanes[2].u_lane.u_plus_v_q[17]``: its capture clock arrives
+  0.377 ns before the launch clock (8.079 against 8.456 ns), since the
+  copies took the solver's gated tree earlier than the free tree that
+  clocks the launch register;
+- the last routes left shorts at the corner of ``u_cov_im``: the final
+  extraction warns of 4 nets that touch another net's metal.
+
+N3 is not taken as the layout of revision 2. The copies cure the trunks'
+slew but move the gated tree's arrivals by a few tenths of a nanosecond,
+which the last stage's rounds do not win back; they belong ahead of the
+last clock pass, in the shift stage, where the skew passes see them. The
+shorts at the SRAM corner need room there before placement.

@@ -79,3 +79,4 @@ r18,kittery_doa_r2,trial B2 slew margin and detoured nets routed again (87444 ce
 r18,kittery_doa_r2,adopted flow b04bfca (87444 cells),sign-off release (electrical fails),func and shift,0.123,,0.025,,,,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,trial N 28 detoured nets routed again in the last stage (87444 cells),last stage (stopped),flow,,,,,,8 shorts left,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,trial N2 4 slow detoured nets held to 1.5 times their span (87444 cells),last stage (stopped),flow,,,,,,8 shorts left,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial N3 detoured nets held to twice their span plus 100 um and trunk driver copies in the last stage (87444 cells),last stage (not taken),flow,-0.211,-0.98,0.024,,,4 nets touching other metal,,r18_solver_mend_and_scan_enable.rst
