@@ -21,7 +21,7 @@ all: flow
 
 SDC        := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
-ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl nets.tcl stage_last_eco.tcl)
+ROUTE_LIB  := $(addprefix flow/lib/,stage_clock.tcl stage_global_route.tcl stage_detail_route.tcl stage_final.tcl stage_eco.tcl stage_shift_eco.tcl clock_pass.tcl fill.tcl stage_spares.tcl spares.tcl nets.tcl stage_last_eco.tcl trunks.tcl)
 # The metal-only change stage of release 1.2 is kept outside the build
 CHANGE_LIB := $(addprefix flow/lib/,stage_change.tcl change.tcl)
 PLACE_LIB  := $(filter-out $(ROUTE_LIB) $(CHANGE_LIB) flow/lib/views.tcl flow/lib/picture.tcl,$(FLOW_LIB))
@@ -91,7 +91,7 @@ $(BUILD)/$(1)/detail_route.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_detail_route.tcl flow/lib/fill.tcl
 
 $(BUILD)/$(1)/eco.stamp: FORCE
-	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_eco.tcl flow/lib/nets.tcl flow/lib/fill.tcl tools/layout.tcl
+	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_eco.tcl flow/lib/nets.tcl flow/lib/trunks.tcl flow/lib/fill.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/shift_eco.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl) flow/lib/stage_shift_eco.tcl flow/lib/clock_pass.tcl $(SDC)
@@ -102,7 +102,7 @@ $(BUILD)/$(1)/spares.stamp: FORCE
 
 $(BUILD)/$(1)/last_eco.stamp: FORCE
 	@$(STAMP) $$@ $(wildcard flow/kittery_doa/eco.tcl flow/$(1)/eco.tcl flow/kittery_doa/last_eco.tcl flow/$(1)/last_eco.tcl) \
-	    flow/lib/stage_last_eco.tcl flow/lib/clock_pass.tcl flow/lib/nets.tcl flow/lib/fill.tcl tools/layout.tcl
+	    flow/lib/stage_last_eco.tcl flow/lib/clock_pass.tcl flow/lib/nets.tcl flow/lib/trunks.tcl flow/lib/fill.tcl tools/layout.tcl
 
 $(BUILD)/$(1)/final.stamp: FORCE
 	@$(STAMP) $$@ flow/lib/stage_final.tcl tools/layout.tcl scripts/gds_pins.py

@@ -375,3 +375,40 @@ slew but move the gated tree's arrivals by a few tenths of a nanosecond,
 which the last stage's rounds do not win back; they belong ahead of the
 last clock pass, in the shift stage, where the skew passes see them. The
 shorts at the SRAM corner need room there before placement.
+
+8. Revision 2: trunk buffers, room at the corner, copies in the routed ECO
+==========================================================================
+
+The build was laid out afresh from synthesis. Trials A to E ran from the
+floorplan at 7 threads, two side by side, each in a scratch build:
+
+===== ============================================ ========================================== =====================================
+Trial Change from the flow of ``1c4c084``          Clock tree (CTS report)                    Global route, clk (flow reading)
+===== ============================================ ========================================== =====================================
+A     trunk buffers 600 um apart (1,000 before);   1,908 buffers, latency 7.03 to 7.24 ns,    setup -2.161 ns, hold +0.027 ns;
+      no cell within 40 um south and east of       skew 217 ps                                stopped in detailed route
+      ``u_cov_im``'s corner halo
+B     as A with 80 um of room                      2,094 buffers, 7.64 to 8.09 ns, 448 ps     -1.257 ns, -0.045 ns; detailed route
+                                                                                              left 0 violations; stopped in the
+                                                                                              routed ECO
+C     as A with revision 1's 1,000 um              1,922 buffers, 6.54 to 6.71 ns, 169 ps     -1.595 ns, -0.008 ns; stopped
+E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 ns, 218 ps     -0.643 ns, +0.073 ns (as trial B2
+      in the routed ECO (below)                                                               and ``b04bfca``)
+===== ============================================ ========================================== =====================================
+
+- E's placement, tree and global route equal those of ``b04bfca``'s flow
+  (the same -0.643 ns and +0.073 ns): the layouts repeat, and the
+  differences of A to C come from their changes. 40 um of room at the
+  corner alone (C) moved the placement enough to lose about 1 ns of setup
+  at global route; the 600 um trunk buffer distance (A, B) added clock
+  stages and 1.1 to 1.5 ns of skew between the solver's gated and free
+  branches on the worst paths (A: launch 10.09 ns, capture 8.99 ns).
+  Neither change is taken.
+- E's routed ECO copied the drivers of 6 trunks read at 0.427 to
+  0.598 ns (``clknet_0_u_solver__03499_``, ``clknet_0_u_basis__00001_``,
+  ``clknet_5_2_0_u_solver__03499_``, ``clknet_5_5_0_u_solver__03499_``,
+  ``clknet_18_5_0_clk``, ``clknet_19_3_0_clk``),
+  made ``clkbuf_5_0_0_u_solver__03499_`` drive 16 (0.465 ns), and left
+  ``clknet_2_0_0_clk`` (one load, 0.421 ns).
+- Revision 1 laid out from the floorplan with E's flow at 7 threads gave
+  the final DEF ``22e6b883...`` byte for byte.

@@ -19,6 +19,14 @@ set shift_eco_rounds 0
 # aim), and routed again alone they took 138 mm (run record r18)
 set reroute_kinds {CLOCK SIGNAL}
 
+# Clock trunks whose loads this extraction reads over the ECO's aim get a
+# copy of their driver for the loads on one side. Five trunks of the layout
+# of commit b04bfca's flow, clkbuf_16 on 1.3 to 1.5 mm of wire, read 0.51
+# to 0.63 ns at sign-off; copies made in the last stage cured them but
+# moved the gated trees' arrivals after the last clock pass, and setup
+# went from +0.06 to -0.21 ns (run record r18, section 7).
+set trunk_slew 0.42
+
 # Reset lines to the registers whose recovery the reset tree misses
 set reset_line_slack 0.5
 

@@ -5,19 +5,14 @@
 source [file join [file dirname [info script]] .. kittery_doa last_eco.tcl]
 
 # The whole sign-off run of the layout of commit b04bfca's flow read 33
-# pins over the slew limit at ss (run record r18, section 6): split
-# buffers' nets that the shift stage's edits routed four to six times
-# their span, clock trunks of clkbuf_16 whose drivers load 0.3 to 0.4 pF
-# of wire, and two drivers by name. The stage routes those signal nets
-# again alone and gives each such trunk a copy of its driver for the
-# loads on one side.
+# pins over the slew limit at ss (run record r18, section 6), among them
+# split buffers' nets that the shift stage's edits routed four to six
+# times their span: the stage routes such signal nets again alone.
 set last_reroute_kinds {SIGNAL}
-set last_trunk_slew    0.42
+# Clock trunks are copied in the routed ECO (eco.tcl); a copy made here
+# would move the gated trees' arrivals after the last clock pass
+set last_trunk_slew    {}
 
-# Drivers that sign-off read over the limit where this extraction does
-# not, or that the stage's sizing leaves out: an inv_12 on 943 um (sign-off
-# 0.583 ns at its loads) and a clkbuf_4 on 432 um (0.555 ns)
-set last_resizes {
-    rebuffer175909 sky130_fd_sc_hd__inv_16
-    rebuffer180366 sky130_fd_sc_hd__clkbuf_8
-}
+# Revision 1's cells by name are not revision 2's; sign-off's reading of
+# this layout names its own
+set last_resizes {}

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] stage.tcl]
 source [file join $flow_dir .. .. tools layout.tcl]
 source [block_file eco.tcl]
 source [file join $flow_dir nets.tcl]
+source [file join $flow_dir trunks.tcl]
 open_stage $build_dir 9_detail_route
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -17,6 +18,14 @@ set_propagated_clock [all_clocks]
 # net so routed again.
 lassign [split $signal_layers -] bottom_layer top_layer
 reroute_long_nets 2.0 100 $bottom_layer $top_layer $reroute_kinds
+
+# Clock trunks over the settings' aim get a copy of their driver here,
+# ahead of the timing rounds and the skew passes, which then see the
+# arrivals that the copies give
+if {[info exists trunk_slew]} {
+    extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+    clone_clock_trunks $trunk_slew
+}
 
 # Sign-off's extraction reads slews on long nets up to a third above the
 # ECO's own, so the ECO repairs to a tighter limit than the specification's
