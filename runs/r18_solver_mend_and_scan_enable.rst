@@ -412,3 +412,28 @@ E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 n
   ``clknet_2_0_0_clk`` (one load, 0.421 ns).
 - Revision 1 laid out from the floorplan with E's flow at 7 threads gave
   the final DEF ``22e6b883...`` byte for byte.
+- E went through every stage in 50 minutes (the last stage in 7): the
+  shift stage split 15 far loads on 13 nets and its clock pass ended at
+  -0.046 ns; the last stage routed 2 detoured signal nets again
+  (1,427 um to 750 um and 1,794 um to 492 um), sized 68 drivers, kept
+  rounds 1, 2 and 4, and read -0.049 ns of setup and +0.031 ns of hold at
+  the end, with no router violation left. ``signoff run --only
+  slack,electrical`` on its final DEF: setup -0.034 ns at one endpoint,
+  ``u_solver.lanes[3].u_lane.g_sum_q[12]``, from
+  ``u_solver.lanes[0].u_lane.window[7]`` (its capture clock 0.66 ns
+  earlier than the launch clock); hold +0.030 ns; 2 pins at 0.570 ns on
+  ``net175909``, the inv_12 ``rebuffer175909`` that drives the reset
+  release's mux over 626 um of span (0.583 ns in ``b04bfca``'s layout);
+  no trunk and no split net over the limit.
+- Probes on E's last database: ``fa_4`` for the two ``fa_2`` carries on
+  the path read -0.76 ns (resized and routed again); the capture's skew
+  buffer made ``clkbuf_1`` or ``clkbuf_2`` read -0.078 and -0.087 ns
+  (its clock edge slower, its setup time longer); the last clock pass's
+  own rule left the register out, since its paths out had 0.17 ns, at
+  the edge of its 0.15 ns room over the target.
+- F: the last stage gives capture registers that still miss after its
+  rounds, with 0.1 ns of room on their paths out, a clock buffer, and
+  runs its rounds again; ``rebuffer175909`` is made ``inv_16`` by name.
+  G: the same without the capture buffers. From E's spare stage, F read
+  setup +0.059 ns and hold +0.031 ns at the end (one register buffered,
+  then +0.072 ns in the rounds); G read -0.048 ns.

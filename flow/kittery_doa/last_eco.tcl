@@ -21,6 +21,10 @@ set last_reroute_kinds {}
 # aim: none here
 set last_trunk_slew  {}
 
+# Setup room on the paths out of a capture register that still misses
+# after the rounds, for a clock buffer in front of it: none here
+set last_capture_room {}
+
 # Cells that sign-off reads as too weak where this extraction does not, by
 # name (run record r18): an inv_6 on 662 um of wire that sign-off read at
 # 0.54 ns and this extraction at 0.06 ns, and the a31o ahead of three

@@ -13,6 +13,14 @@ set last_reroute_kinds {SIGNAL}
 # would move the gated trees' arrivals after the last clock pass
 set last_trunk_slew    {}
 
-# Revision 1's cells by name are not revision 2's; sign-off's reading of
-# this layout names its own
-set last_resizes {}
+# Sign-off read one capture register 0.034 ns short after the rounds,
+# u_solver.lanes[3].u_lane.g_sum_q[12] (this extraction 0.049 ns), whose
+# paths out had 0.17 ns to spare: such registers get a clock buffer
+set last_capture_room 0.1
+
+# Drivers that sign-off reads over the limit where this extraction does
+# not: an inv_12 on 626 um of span to the reset release's mux (0.570 ns at
+# its loads; revision 1's cells by name are not revision 2's)
+set last_resizes {
+    rebuffer175909 sky130_fd_sc_hd__inv_16
+}

@@ -124,6 +124,15 @@ set_max_transition $eco_slew_aim [current_design]
 set eco_repair_options [list -setup_margin $last_setup_margin -all_gains]
 eco_round $last_eco_rounds {}
 
+# Capture registers that still miss setup, with the settings' room on
+# their paths out and hold room on their inputs, get a clock buffer of
+# their own, and the rounds run again
+if {$last_capture_room ne ""} {
+    extract_parasitics -exact -for_timing -ext_model_file $eco_rules
+    skew_failing_captures 0.0 $last_capture_room $last_skew_hold $skew_hold_room
+    eco_round $last_eco_rounds {}
+}
+
 # Hold in the shift mode at the scan outputs, which functional mode holds
 # constant: the last clock pass moved revision 2's launch registers of
 # scan_out[1] early, and the shift stage read -0.016 ns of hold there at
