@@ -39,22 +39,22 @@ kittery_doa_eco,timed_endpoints,104016
 kittery_doa_eco,wire_length_um,6.5999e+06
 kittery_doa_r2,bench_detection_cycles,3072
 kittery_doa_r2,bench_lanes,1
-kittery_doa_r2,bench_latency_cycles,4307
-kittery_doa_r2,cell_area_um2,1.51921e+06
+kittery_doa_r2,bench_latency_cycles,4308
+kittery_doa_r2,cell_area_um2,1.52967e+06
 kittery_doa_r2,core_area_um2,5.48054e+06
 kittery_doa_r2,die_area_um2,5.54556e+06
 kittery_doa_r2,excepted_endpoints,308
-kittery_doa_r2,exceptions,14
-kittery_doa_r2,hold_slack_ns,0.026345
+kittery_doa_r2,exceptions,13
+kittery_doa_r2,hold_slack_ns,0.029945
 kittery_doa_r2,lane_cycles_per_detection,3072
-kittery_doa_r2,latency_over_scan_cycles,1235
+kittery_doa_r2,latency_over_scan_cycles,1236
 kittery_doa_r2,max_delays_ns,9.615
 kittery_doa_r2,period_ns,9.615
-kittery_doa_r2,power_mw,220.028
-kittery_doa_r2,setup_slack_ns,0.054294
-kittery_doa_r2,synth_cells,87292
-kittery_doa_r2,timed_endpoints,103992
-kittery_doa_r2,wire_length_um,7.28682e+06
+kittery_doa_r2,power_mw,220.075
+kittery_doa_r2,setup_slack_ns,0.08189
+kittery_doa_r2,synth_cells,87434
+kittery_doa_r2,timed_endpoints,125595
+kittery_doa_r2,wire_length_um,7.226e+06
 kittery_doa_r2_eco,bench_detection_cycles,3072
 kittery_doa_r2_eco,bench_lanes,1
 kittery_doa_r2_eco,bench_latency_cycles,4307
