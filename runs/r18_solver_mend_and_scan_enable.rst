@@ -437,3 +437,18 @@ E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 n
   G: the same without the capture buffers. From E's spare stage, F read
   setup +0.059 ns and hold +0.031 ns at the end (one register buffered,
   then +0.072 ns in the rounds); G read -0.048 ns.
+- F is adopted (commit ``ca15c1f``; final DEF sha256 ``13e563ea...``).
+  ``signoff run --only slack,electrical``: slack and electrical pass,
+  setup +0.082 ns, hold +0.030 ns. ``make record-kittery_doa_r2`` wrote
+  its figures to ``runs/signoff.csv`` (cell area 1.530 mm2, power
+  220.1 mW, wire 7.23 m, 125,595 timed endpoints, 13 exceptions).
+  Revision 1's last stage and final stage, run again with F's flow, gave
+  the final DEF ``22e6b883...`` byte for byte.
+- Project checks on F's layout, all passing: scan shift (8 chains of
+  2,655 to 2,660 flops), four-state on the final netlist, layout checks
+  of the placed design, pins against revision 1 (67 north pins 54.40 um
+  south), outline (placed and final), views and their check, and
+  equivalence of the synthesized netlist and of every stage's netlist
+  (``make equivalence EQCHECK_REVISIONS=kittery_doa_r2``). The clock
+  report was written. The spare stage left 670 cells in 42 clusters, 40
+  of them flops; the final layout holds 138,071 placed cells.
