@@ -198,8 +198,9 @@ picture = BLOCK_DIR=flow/$(1) PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_MAP=$(3
 $(foreach revision,$(REVISIONS),$(eval $(call layout_stages,$(revision))))
 
 # Both revisions go to GDS, through their ECOs. In r18 revision 1 took
-# 26 minutes from the floorplan at 3 threads, and revision 2 over two
-# hours at 7, most of it in the detailed routes of its routed ECO stages.
+# 26 minutes from the floorplan at 3 threads, and revision 2 50 minutes at
+# 7 (section 8; over two hours in earlier layouts, most of it in the
+# detailed routes of the routed ECO stages).
 layout: $(BUILD)/kittery_doa/final.odb $(BUILD)/kittery_doa_r2/final.odb
 
 pictures: $(foreach revision,$(REVISIONS),runs/$(revision)_placement.png runs/$(revision)_congestion.png \
@@ -293,9 +294,9 @@ include flow/views.mk
 include tests/eco.mk
 
 # Synthesis runs once, ahead of both revisions' layouts, which then run side
-# by side at THREADS each. Revision 2's routed stages take over two hours
-# (run record r18), so CI routes revision 1 alone and takes revision 2 to
-# detailed placement and its early checks.
+# by side at THREADS each. Revision 2's routed stages took 50 minutes to
+# over two hours at 7 threads in run record r18, so CI routes revision 1
+# alone and takes revision 2 to detailed placement and its early checks.
 # The equivalence check picks the newest database when make reads its
 # files, so it runs in a make call of its own after the flow.
 .PHONY: ci
