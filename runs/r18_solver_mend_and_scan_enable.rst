@@ -452,3 +452,10 @@ E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 n
   (``make equivalence EQCHECK_REVISIONS=kittery_doa_r2``). The clock
   report was written. The spare stage left 670 cells in 42 clusters, 40
   of them flops; the final layout holds 138,071 placed cells.
+- Whole sign-off run of F's layout (``make signoff-kittery_doa_r2``,
+  about 3,100 s): SIGNOFF PASS, 31 checks passed, frozen, rebuilt and
+  levels not applicable; setup +0.082 ns (ss, functional mode; worst path
+  from ``u_solver.lanes[0].u_lane.window[7]`` to
+  ``u_solver.lanes[3].u_lane.g_sum_q[11]``), hold +0.030 ns (ff), the
+  kit's DRC deck at 3,081 s, record within its bars. Excerpt: the third
+  part of the r18 sign-off report.

@@ -80,3 +80,9 @@ r18,kittery_doa_r2,adopted flow b04bfca (87444 cells),sign-off release (electric
 r18,kittery_doa_r2,trial N 28 detoured nets routed again in the last stage (87444 cells),last stage (stopped),flow,,,,,,8 shorts left,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,trial N2 4 slow detoured nets held to 1.5 times their span (87444 cells),last stage (stopped),flow,,,,,,8 shorts left,,r18_solver_mend_and_scan_enable.rst
 r18,kittery_doa_r2,trial N3 detoured nets held to twice their span plus 100 um and trunk driver copies in the last stage (87444 cells),last stage (not taken),flow,-0.211,-0.98,0.024,,,4 nets touching other metal,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial A trunk buffers 600 um apart and 40 um of room at u_cov_im's corner (87444 cells),global route,flow,-2.161,-207.132,0.027,,,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial B trunk buffers 600 um apart and 80 um of room (87444 cells),global route,flow,-1.257,-120.620,-0.045,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial C 40 um of room (87444 cells),global route,flow,-1.595,-493.497,-0.008,,,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial E trunk driver copies in the routed ECO (87444 cells),global route,flow,-0.643,-106.281,0.073,,,not routed,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial E (87444 cells),sign-off slack and electrical,func and shift,-0.034,-0.034,0.030,,,,,r18_solver_mend_and_scan_enable.rst
+r18,kittery_doa_r2,trial F capture clock buffer and inv_16 by name in the last stage (87444 cells; adopted),sign-off release,func and shift,0.082,0.000,0.030,,,0,1529672,r18_solver_mend_and_scan_enable.rst
