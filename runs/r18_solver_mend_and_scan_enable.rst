@@ -403,7 +403,8 @@ E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 n
   at global route; the 600 um trunk buffer distance (A, B) added clock
   stages and 1.1 to 1.5 ns of skew between the solver's gated and free
   branches on the worst paths (A: launch 10.09 ns, capture 8.99 ns).
-  Neither change is taken.
+  Neither change is taken. D (C's settings with E's trunk copies) was
+  written but not run.
 - E's routed ECO copied the drivers of 6 trunks read at 0.427 to
   0.598 ns (``clknet_0_u_solver__03499_``, ``clknet_0_u_basis__00001_``,
   ``clknet_5_2_0_u_solver__03499_``, ``clknet_5_5_0_u_solver__03499_``,
@@ -424,7 +425,9 @@ E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 n
   earlier than the launch clock); hold +0.030 ns; 2 pins at 0.570 ns on
   ``net175909``, the inv_12 ``rebuffer175909`` that drives the reset
   release's mux over 626 um of span (0.583 ns in ``b04bfca``'s layout);
-  no trunk and no split net over the limit.
+  no trunk and no split net over the limit. The shorts at the corner of
+  ``u_cov_im`` that slowed the routes of ``b04bfca``'s later stages did
+  not come back; E's layout differs from that one from the routed ECO on.
 - Probes on E's last database: ``fa_4`` for the two ``fa_2`` carries on
   the path read -0.76 ns (resized and routed again); the capture's skew
   buffer made ``clkbuf_1`` or ``clkbuf_2`` read -0.078 and -0.087 ns
@@ -458,4 +461,5 @@ E     the flow's placement and tree; trunk copies  2,287 buffers, 6.98 to 7.20 n
   from ``u_solver.lanes[0].u_lane.window[7]`` to
   ``u_solver.lanes[3].u_lane.g_sum_q[11]``), hold +0.030 ns (ff), the
   kit's DRC deck at 3,081 s, record within its bars. Excerpt: the third
-  part of the r18 sign-off report.
+  part of the r18 sign-off report. Revision 2's pictures in ``runs/``
+  are of this layout.
